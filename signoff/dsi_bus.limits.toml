@@ -24,3 +24,9 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 8.0
+
+# Outline fixed at RTL freeze: 940.80 by 934.08 um, 56% utilization of the frozen cells and memories
+[[goal]]
+figure = "die_area_um2"
+min = 878782
+max = 878783

@@ -78,9 +78,3 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # OUTLINE
-# Fixed at RTL freeze: 478,727 um2 of cells after scan replacement and memories at 56% utilization give
-# 940.80 by 934.08 um.
-[[goal]]
-figure = "die_area_um2"
-min = 878782
-max = 878783

@@ -49,3 +49,8 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 8.0
+
+# Die-area ceiling at RTL freeze: 3847.20 by 1399.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 5383926
