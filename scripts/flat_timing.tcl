@@ -2,7 +2,7 @@
 # Environment: BUILD_DIR (default build), LEVELS_DIR (default BUILD_DIR/signoff, with LEVEL/layout/final.v and
 # LEVEL/parasitics/CORNER.spef from each level's sign-off run), SDC_DIR (default flow/constraints), WORK_DIR
 # (default BUILD_DIR/checks/flat_timing), FLAT_TRIAL=1 for netlists without a clock tree (ideal clocks, and
-# parasitics only where they are found).
+# parasitics only where they are found). FLOW_HOME and PDK_ROOT locate the Liberty files.
 # The script runs itself once for each mode and corner, like sign-off. Exit status 1 on negative slack or a
 # missing file.
 
@@ -25,12 +25,18 @@ proc fail {message} {
 if {[info exists ::env(FLAT_MODE)]} {
   set mode $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNER)
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  foreach name {FLOW_HOME PDK_ROOT} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+  }
   set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
   set memory_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-  set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib]
+  # Standard cells come from the ORFS platform, as in the flow and sign-off. The kit's own libs.ref copy is a
+  # later Liberty revision whose cells are about 2% slower at the slow corner.
+  set liberty [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib]
   foreach memory {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    lappend liberty $kit/sg13g2_sram/lib/${memory}_$memory_suffix.lib
+    lappend liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${memory}_$memory_suffix.lib
   }
   set netlists {}
   set parasitics {}
