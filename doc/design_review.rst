@@ -181,5 +181,16 @@ and each row names the run that covers it.
      - The partition outline was derived before the last RTL changes; at freeze the measured area
        (478,727 um2 of cells after scan replacement and memories) needs a core of 854,870 um2 at 56%.
      - moderate
-     - Outline 940.80 by 934.08 um, recomputed from the frozen RTL; its die area is a sign-off goal.
+     - Outline 940.80 by 934.08 um, recomputed from the frozen RTL; its die area is a locked sign-off limit.
      - Partition sign-off goals; floorplan check in CI.
+   * - F4
+     - The band over the partitions is 24% used at 1399.44 um (28% routed). Guiding each bus's receiver,
+       command queue and slot timer over its own link pins, to free the middle for a 1.2 mm top, puts a
+       band crossing into the writer's 30-cell source select (-4.02 ns placed at 1199.52 um, -0.67 ns at
+       1399.44 um) and quadruples the wire; global routing failed at 1300.32 and 1399.44 um, and at
+       1199.52 um the 191 um host FIFO SRAM fills the band where the streams meet the writer.
+     - moderate
+     - Top stays at 1399.44 um, under the locked die-area ceiling. A lower top needs the source select
+       split per receiver and working placement regions first. Outline, straps, reserved tracks and port
+       budgets are unchanged.
+     - Top floorplan record (three heights to global route).

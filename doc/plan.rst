@@ -319,8 +319,11 @@ Top ``upa_core``
 
 The top is 3847.20 by 1399.44 um. The first estimate of 1.2 mm left a band of 270 um above the
 partitions for the top's logic, the two SRAMs and the links' wiring, and global routing did not converge
-there, nor at 1300.32 um. At 1399.44 um the band is 440 um and routes with no overflow, so the taller
-outline stands. The four partitions sit in a row along the south edge, ``u_bus0`` to
+there, nor at 1300.32 um. At 1399.44 um the band is 424 um between the partitions' keep-out and the core
+edge and routes with no overflow, so the taller outline stands. The band is 24% used after placement and
+28% after routing. A band laid out from the data flow, with each bus's receiver and command queue over its
+own link pins, was tried at three heights and did not route, because the writer's source select reads
+every receiver in one cycle (design review F4). The four partitions sit in a row along the south edge, ``u_bus0`` to
 ``u_bus3`` west to east, unflipped, 16.8 um apart, at y = 25.20 um. That offset is fifteen reserved-track
 periods, so the partitions' reserved Metal5 tracks fall on the top's, and it leaves two cell rows under
 each partition for the transceiver port buffers. The partitions' TopMetal1 straps are extended down
