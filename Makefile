@@ -4,6 +4,7 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 include flow/Makefile.flow
 include scripts/Makefile.checks
+include scripts/Makefile.handoff
 
 .PHONY: ci lock function-dsi_bus function-upa_core early-dsi_bus early-upa_core
 
@@ -54,7 +55,8 @@ signoff:
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_DIR)/dsi_bus.log; \
 	signoff run signoff/upa_core.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for step in check-flat-timing check-scan-dsi_bus check-scan-upa_core check-x check-latency check-tm2 \
+	for step in handoff check-views integration-trial handoff-cases \
+	    check-flat-timing check-scan-dsi_bus check-scan-upa_core check-x check-latency check-tm2 \
 	    check-floorplan-dsi_bus check-floorplan-upa_core check-cases check-floorplan-case rules-case; do \
 	  $(MAKE) $$step || status=1; \
 	done; \

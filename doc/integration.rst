@@ -2,63 +2,530 @@ Integration notes
 =================
 
 These notes are for placing ``upa_core`` in the chip. The ports and registers are in the interface
-document, and the floorplan, clocking and budgets in the plan.
+document, and the floorplan, clocking and budgets in the plan (sections Floorplan, Clocks and test, and
+Timing budgets). Every figure below comes from the top routed with its post-route repair round and the
+release partition, unless a row says otherwise.
 
-Block outline and pins
-----------------------
+Outline and origin
+------------------
 
-``upa_core`` is 3847.20 by 1399.44 um. Its transceiver pins (``dsiB_``) are on the south edge, each
-group straight below its partition, so each bus's transceiver should sit south of the block, under
-that group. The SPI, interrupt, supervisor sync, clock, reset and test pins are together at the middle of
-the north edge. Pins on the north and south edges are on Metal4; the LEF abstract gives each pin's place.
+``upa_core`` is a block of 3847.20 by 1399.44 um with its origin at the lower-left corner. It is placed
+unflipped (R0), because its transceiver pins face the transceivers south of it and its host pins face
+north. Its origin must lie on the chip's 1.68 um reserved-track period in y, so that the reserved Metal5
+tracks continue across it. In x the block has no grid of its own to meet, since the chip joins it from
+TopMetal2, which runs across the straps.
 
-Supplies and layers
+The four partitions sit in a row along the south edge at y = 25.20 um, 16.8 um apart, and the host FIFO
+and slot-table SRAMs stand against the north edge on either side of the host pins.
+
+Pins
+----
+
+Every signal pin is a 0.20 um Metal4 pin on the north or south edge. The transceiver pins (``dsiB_``)
+are on the south edge, each group straight below its partition, so each bus's transceiver should sit
+south of the block under that group. The SPI, interrupt, supervisor sync, clock, reset and test pins are
+together at the middle of the north edge.
+
+The table was made from the hand-off LEF by ``scripts/handoff_pins.py``, which ``make handoff`` runs.
+The x figure is the pin centre from the block origin, and a bus runs from its lowest to its highest bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Direction
+     - Layer
+     - x (um)
+   * - north
+     - ``host_irq``
+     - output
+     - Metal4
+     - 1889.28
+   * - north
+     - ``spi_cs_n``
+     - input
+     - Metal4
+     - 1890.24
+   * - north
+     - ``spi_miso``
+     - output
+     - Metal4
+     - 1891.20
+   * - north
+     - ``spi_mosi``
+     - input
+     - Metal4
+     - 1892.16
+   * - north
+     - ``spi_sck``
+     - input
+     - Metal4
+     - 1893.12
+   * - north
+     - ``sync_start``
+     - input
+     - Metal4
+     - 1921.92
+   * - north
+     - ``sync_stop``
+     - input
+     - Metal4
+     - 1922.88
+   * - north
+     - ``clk``
+     - input
+     - Metal4
+     - 1960.32
+   * - north
+     - ``rst_n``
+     - input
+     - Metal4
+     - 1961.28
+   * - north
+     - ``scan_en``
+     - input
+     - Metal4
+     - 1962.24
+   * - north
+     - ``scan_in[11:0]``
+     - input
+     - Metal4
+     - 1963.20 to 1973.76
+   * - north
+     - ``scan_out[11:0]``
+     - output
+     - Metal4
+     - 1974.72 to 1985.28
+   * - north
+     - ``test_mode``
+     - input
+     - Metal4
+     - 1986.24
+   * - south
+     - ``dsi0_rx_enable``
+     - output
+     - Metal4
+     - 489.12
+   * - south
+     - ``dsi0_rx_sample[9:0]``
+     - input
+     - Metal4
+     - 490.08 to 498.72
+   * - south
+     - ``dsi0_rx_strobe``
+     - input
+     - Metal4
+     - 499.68
+   * - south
+     - ``dsi0_tx_enable``
+     - output
+     - Metal4
+     - 500.64
+   * - south
+     - ``dsi0_tx_level``
+     - output
+     - Metal4
+     - 501.60
+   * - south
+     - ``dsi1_rx_enable``
+     - output
+     - Metal4
+     - 1446.72
+   * - south
+     - ``dsi1_rx_sample[9:0]``
+     - input
+     - Metal4
+     - 1447.68 to 1456.32
+   * - south
+     - ``dsi1_rx_strobe``
+     - input
+     - Metal4
+     - 1457.28
+   * - south
+     - ``dsi1_tx_enable``
+     - output
+     - Metal4
+     - 1458.24
+   * - south
+     - ``dsi1_tx_level``
+     - output
+     - Metal4
+     - 1459.20
+   * - south
+     - ``dsi2_rx_enable``
+     - output
+     - Metal4
+     - 2404.32
+   * - south
+     - ``dsi2_rx_sample[9:0]``
+     - input
+     - Metal4
+     - 2405.28 to 2413.92
+   * - south
+     - ``dsi2_rx_strobe``
+     - input
+     - Metal4
+     - 2414.88
+   * - south
+     - ``dsi2_tx_enable``
+     - output
+     - Metal4
+     - 2415.84
+   * - south
+     - ``dsi2_tx_level``
+     - output
+     - Metal4
+     - 2416.80
+   * - south
+     - ``dsi3_rx_enable``
+     - output
+     - Metal4
+     - 3361.92
+   * - south
+     - ``dsi3_rx_sample[9:0]``
+     - input
+     - Metal4
+     - 3362.88 to 3371.52
+   * - south
+     - ``dsi3_rx_strobe``
+     - input
+     - Metal4
+     - 3372.48
+   * - south
+     - ``dsi3_tx_enable``
+     - output
+     - Metal4
+     - 3373.44
+   * - south
+     - ``dsi3_tx_level``
+     - output
+     - Metal4
+     - 3374.40
+
+Every signal pin carries its antenna areas, summed over the cell pins that its net reaches inside the
+block: ``ANTENNAGATEAREA`` on inputs (0.18 um2 for a port buffer, up to 2.90 um2 on ``clk``) and
+``ANTENNADIFFAREA`` on outputs (0.71 um2, the output buffer). Each port has a buffer of its own next to
+the pin, so no port net reaches a partition pin directly. The wire between pin and buffer is not given
+as a partial metal area.
+
+Supplies and straps
 -------------------
 
-- The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um wide at a 50.4 um pitch.
-  The chip's grid joins them from TopMetal2, which the block does not use at all.
-- Signal routing ends at Metal5. Every fourth Metal5 track, every 1.68 um from the block's origin, is
-  kept free for the chip's transceiver diagnostic lines and analog test bus. The block must be placed
-  with its origin on the chip's 1.68 um period in y for those tracks to continue across it.
-- The block's own static drop is held to 1.5% of the supply; the chip's grid has the other 1.5% of the
-  specification's 3%.
+- The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 2.2 um wide at a 50.4 um pitch:
+  ``VSS`` from x = 28.30 um and ``VDD`` from x = 53.50 um. The LEF gives every TopMetal1 shape of the two
+  nets as a pin, the partitions' straps and their joints with the top's included, so each of the 76
+  straps of a net is a pin from y = 7.34 to 1391.26 um without a gap.
+- The chip joins the straps from TopMetal2, which the block does not use at all. A TopVia2 can land
+  anywhere on a strap.
+- Between the straps, TopMetal1 is an obstruction, kept 1.64 um clear of every strap.
+- The block's own static drop is held to 1.5% of the supply, and the chip's grid has the other 1.5% of
+  the specification's 3%.
 
-Clocks and resets
------------------
+Reserved Metal5 tracks
+----------------------
 
-- ``clk`` is the 115 MHz core clock. The block's timing views give its insertion delay; the chip's
-  clock tree should deliver ``clk`` so that the port budgets below hold against the mean arrival at the
-  block's registers.
-- ``spi_sck`` (at most 10 MHz) comes from the host pins and is asynchronous to ``clk``.
-- ``rst_n`` is asserted asynchronously and may be released at any time; the block synchronizes the
-  release. Hold it low for at least 8 cycles of ``clk``.
-- In scan test, ``test_mode`` is 1, ``scan_en`` selects shift, and every clock runs at 25 MHz. Chains:
-  ``scan_in[2b+c]`` to ``scan_out[2b+c]`` are the chains c of partition b, bits 10:8 the top's ``clk``
-  chains, bit 11 its ``spi_sck`` chain.
+Every fourth Metal5 track is kept free for the chip's transceiver diagnostic lines and analog test bus.
+The reserved tracks are horizontal, 0.20 um wide, at y = k x 1.68 um from the block origin (offset 0,
+period 1.68 um) over the whole block width. Nothing of the block comes within 0.21 um of a track, which
+the rule report checks at both levels. The partitions' origins are fifteen periods up, so their tracks
+are the top's. The block's own Metal5 straps are 1.00 um wide at a 20.16 um pitch, centred between two
+reserved tracks.
+
+The LEF obstructs Metal1 to Metal4 over the whole block and Metal5 everywhere except a 0.62 um opening
+on each reserved track, so a chip router can use those tracks across the block.
+
+TopMetal2
+---------
+
+TopMetal2 and TopVia2 are left to the chip: the block has no shape, pin or obstruction on either, and the
+hand-off checks the GDS for it. The chip's TopMetal2 straps may cross the block anywhere.
+
+Clocks
+------
+
+``clk`` is the 115 MHz core clock and ``spi_sck`` (at most 10 MHz) comes from the host pins,
+asynchronous to ``clk``. The insertion delay below runs from the block's clock pin to the clock pins of
+the top's own registers. The port budgets count from the mean of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Corner
+     - Mean insertion (ns)
+     - Earliest to latest (ns)
+   * - ``clk``
+     - 3862
+     - slow
+     - 2.616
+     - 2.343 to 2.855
+   * - ``clk``
+     - 3862
+     - typical
+     - 1.689
+     - 1.507 to 1.835
+   * - ``clk``
+     - 3862
+     - fast
+     - 1.187
+     - 1.053 to 1.277
+   * - ``spi_sck``
+     - 73
+     - slow
+     - 0.493
+     - 0.477 to 0.633
+   * - ``spi_sck``
+     - 73
+     - typical
+     - 0.328
+     - 0.318 to 0.422
+   * - ``spi_sck``
+     - 73
+     - fast
+     - 0.238
+     - 0.231 to 0.298
+
+The partitions' registers are balanced to the top's tree through their own views and are not in these
+counts. The Liberty model gives the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk``. Its minimum (0.99 ns at slow) lies below every register's arrival, so it comes from a memory or
+partition clock pin, which the counts above leave out.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Behaviour
+     - Minimum length
+   * - ``rst_n`` low
+     - Asserted asynchronously, released at any time; the block synchronizes the release into ``clk``.
+     - 8 cycles of ``clk``
+   * - ``spi_cs_n`` high
+     - Resets only the SPI slave's bit counter and shift registers.
+     - 100 ns
+
+The partitions' soft resets are made inside the block. In test mode every asynchronous reset, the
+``spi_cs_n`` reset included, is driven from ``rst_n``.
 
 Port budgets
 ------------
+
+The budgets are the time outside the block, with the same 0.26 ns setup uncertainty and 5% derates on
+both sides of the boundary. The hand-off SDC of each mode states them.
+
+.. list-table:: Functional mode (``test_mode`` and ``scan_en`` held at 0)
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block, in and out
+     - Reference
+   * - ``dsiB_``
+     - 3.1 ns
+     - mean ``clk`` arrival at the block's registers
+   * - ``sync_start``, ``sync_stop``, ``host_irq``
+     - 3.9 ns
+     - mean ``clk`` arrival
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 45 ns
+     - the ``spi_sck`` pin, 100 ns period
+   * - ``scan_in``, ``scan_out``
+     - 2.0 ns (bit 11 against ``spi_sck``)
+     - mean arrival of the chain's clock
+
+.. list-table:: Shift mode (``test_mode`` and ``scan_en`` held at 1, both clocks at 25 MHz)
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block, in and out
+     - Reference
+   * - ``dsiB_``
+     - 3.1 ns
+     - mean ``clk`` arrival
+   * - ``sync_start``, ``sync_stop``, ``host_irq``
+     - 3.9 ns
+     - mean ``clk`` arrival
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 10 ns
+     - mean ``spi_sck`` arrival
+   * - ``scan_in``, ``scan_out``
+     - 10 ns (bit 11 against ``spi_sck``)
+     - mean arrival of the chain's clock
+
+``spi_cs_n`` is also synchronized into ``clk``. That crossing is bounded to its SPI budget plus one
+period of ``clk`` (53.695 ns in function), and the chip's constraints need the same bound, not a false
+path. ``rst_n`` paths are bounded to one ``clk`` period (8.695 ns in function, 40 ns in shift), with no
+hold check.
+
+Scan chains and test mode
+-------------------------
+
+In scan test ``test_mode`` is 1, ``scan_en`` selects shift, and every clock runs at 25 MHz. There are
+twelve chains. ``scan_in[2b+c]`` to ``scan_out[2b+c]`` is chain c of partition b, bits 10:8 are the
+top's ``clk`` chains and bit 11 its ``spi_sck`` chain. A lock-up latch separates the clock domains within
+a chain, and no chain ends on a synchronizer's first stage. In ``test_mode`` the transceiver outputs are
+held at 0.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``$(BUILD_DIR)/handoff`` from the routed top, after the top's
+final stage and the partition's views. None of them is committed. ``HANDOFF_DEPS=`` takes the layout that
+``BUILD_DIR`` already holds, without running the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``upa_core.gds``
+     - the top's final stage, with the four partitions' GDS merged and filler cells at both levels;
+       checked for both and for the absence of TopMetal2 before it is copied
+   * - abstract
+     - ``upa_core.lef``
+     - written from the routed database by ``scripts/handoff.tcl``: outline, pins, antenna areas,
+       obstructions as above
+   * - timing models
+     - ``upa_core_slow.lib``, ``upa_core_typ.lib``, ``upa_core_fast.lib``
+     - ``write_timing_model``, one corner per session, on the netlist with that corner's parasitics
+   * - model constraints
+     - ``upa_core_model.sdc``
+     - the flow constraints without their driving cells, which the models were written from
+   * - insertion delays
+     - ``upa_core_<corner>_clocks.txt``
+     - the same sessions, from the top's register clock pins
+   * - netlist
+     - ``upa_core.v``
+     - the routed database, filler cells left out; the partitions are instances of ``dsi_bus``
+   * - partition timing
+     - ``dsi_bus_<corner>.lib``
+     - the partition's own views, which the netlist needs for timing
+   * - parasitics
+     - ``upa_core_<corner>.spef``
+     - the top's final stage
+   * - constraints
+     - ``upa_core.func.sdc``, ``upa_core.shift.sdc``
+     - the constraints of each mode with the flow constraints written in
+   * - rule report
+     - ``upa_core_rules.rpt``
+     - the top's rule report (``make rules-upa_core``), as it stands
+   * - pin table
+     - ``upa_core_pins.rst``
+     - the table in the Pins section
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each model is
+written from the flow constraints without their driving cells, because the model would count a driving
+cell's delay into every arc. Port delays, loads and derates are set aside while it is written, so the
+model holds no derate and the chip applies its own.
+
+The SDC files keep the sign-off helper's ``at_mean_arrival``, which finds the register nearest the mean
+clock arrival. They serve timing of the netlist with its parasitics. With the Liberty model the chip
+sets its budgets against the block's clock pin plus the mean insertion above, as the integration trial
+does.
+
+Checks of the views
+-------------------
+
+``make check-views`` runs two checks:
+
+- The Liberty model against the block's own timing, at each corner: OpenSTA on the netlist with its
+  parasitics computes every port's setup and hold (arrival less capture latency plus the check) and the
+  late clock-to-output, and the model placed alone in a wrapper gives the same figures. They must agree
+  within 0.010 ns. All 164 figures agreed to 0.000 ns at every corner.
+- The LEF against the GDS: every signal pin's name, layer and rectangle equals the labelled pin shape in
+  the GDS, every supply pin shape lies on drawn TopMetal1 and covers the GDS's supply pin shapes, and all
+  drawn Metal5 and TopMetal1 lies under the LEF's obstructions and pins, so the reserved-track openings
+  are free in the layout. 91 signal pins and 300 supply pin shapes matched, with nothing drawn in the
+  openings.
+
+Each check fails on its cases: a model written with the flow's driving cells (all 164 figures off by
+0.15 to 0.18 ns), a LEF with one pin moved 1.92 um, and a LEF with one Metal5 obstruction left out (36
+drawn shapes uncovered).
+
+Estimates
+---------
+
+These views rest on estimates or leave something out:
+
+- The SRAMs' timing comes from the kit's Liberty views, whose fast corner is at -55 C, not -40 C.
+- The partitions are timed at the top through their own extracted models, not their netlists.
+- The per-corner parasitics are one nominal extraction with the capacitance scaled by 1.12 (slow) and
+  0.88 (fast).
+- The model holds no derate, and the chip's cell derate does not reach its setup and hold arcs. At slow
+  the block's own timing with the functional constraints gives 2.660 ns of setup on the transceiver
+  ports and 3.211 ns on the sync ports, where the trial below reads 2.800 and 3.448 ns with a chip
+  buffer more in each path. The chip should keep about 0.3 ns of margin on the model's input checks at
+  slow, or derate them with ``set_timing_derate -cell_check``.
+- The model holds only the late clock-to-output. The early arrival is up to 0.58 ns earlier at slow
+  (``spi_miso``, 1.94 against 2.52 ns), and up to 0.07 ns on the transceiver outputs, so hold at chip inputs
+  fed by the block is optimistic by that much with the model. The view check lists the early arrivals.
+- The abstract gives no partial metal areas for the antenna rules.
+- The GDS has no metal fill; the chip's fill covers the block.
+
+Integration trial
+-----------------
+
+``make integration-trial`` places the block's LEF as a macro in a trial chip floorplan in OpenROAD. The
+chip is 4250.40 by 1701.84 um, with the block at (201.60, 100.80). The analog neighbours are placement and
+routing blockages on Metal1 to TopMetal1: two bands west and east of the block, and five pieces of the
+transceiver band south of it, between the four transceiver pin groups. Every block pin is wired to a
+chip pin across from it. The transceiver pins of bus 0 and the SPI, sync and interrupt pins pass a chip
+buffer beside the block.
+
+The trial fails if the abstract has anything on TopMetal2, if a supply pin is off TopMetal1, if a Metal5
+obstruction covers a reserved track, or if a signal pin is on another edge or layer than the core's own
+pin settings give. It also fails on a chip net left unrouted, a routing violation or a missed budget.
+Its cases are an abstract with a TopMetal2 obstruction, one with ``clk`` moved to the south edge and one
+with Metal5 obstructed over the whole block, and it failed on each.
+
+On the views of the top with its post-route repair round (run in ``build/h-handoff``):
+
+- 28 of the chip's TopMetal2 straps (4 um wide, each net at a 100.8 um pitch) crossed the block and
+  joined its straps by 1064 TopVia2 on each of ``VDD`` and ``VSS``.
+- All 112 chip nets, those to the north and south pins included, were routed in detail with no violation.
+- The model was timed against the chip-side budgets with the chip's wiring estimated from global
+  routing, 0.26 ns setup uncertainty and 5% derates. The worst slack at each corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-     - Reference
+     - Budget
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
    * - ``dsiB_``
-     - 3.1 ns in and out
-     - mean ``clk`` arrival at the block's registers
-   * - ``sync_start``, ``sync_stop``, ``host_irq``
-     - 3.9 ns in and out
-     - mean ``clk`` arrival
-   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
-     - 45 ns in and out
-     - the ``spi_sck`` pin
+     - 3.1 ns
+     - 2.800 / 3.830 / 4.383
+     - 0.503 / 0.273 / 0.142
+   * - ``sync_start``, ``sync_stop``
+     - 3.9 ns
+     - 3.448 / 3.877 / 4.128
+     - 0.870 / 0.506 / 0.307
+   * - ``host_irq``
+     - 3.9 ns
+     - 3.530 / 3.891 / 4.087
+     - 0.592 / 0.360 / 0.236
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 45 ns
+     - 1.562 / 2.834 / 3.543
+     - 0.847 / 0.437 / 0.223
 
-Hand-off views
---------------
+The tightest setup is ``spi_miso``, launched on the falling edge of ``spi_sck``. The transceiver and
+interrupt hold figures use the late clock-to-output (see Estimates). The chip's own cells in the trial
+have no supply rails, and the trial judges neither DRC nor LVS of the chip.
 
-The block is handed over as its GDS, a LEF abstract, one Liberty timing model per corner (slow
-1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), the final netlist, SPEF for the slow and fast
-corners, the SDC of each mode and the rule report. The Liberty views are written each in a session of
-its own. Their status is in the README.
+Open items
+----------
+
+The open items of the design are listed with their figures in the README's status table and in the
+sign-off configuration's pending list. Those that concern the chip:
+
+- The Liberty model has no OCV derate in its setup and hold arcs (about 0.25 ns optimistic at the slow
+  corner), and gives only the late clock-to-output. Keep the margins stated above.
+- The abstract carries antenna gate and diffusion areas but no partial metal areas.
+- The rule report goes over with its verdict. Its clock-trunk rule is open until the README says otherwise.
