@@ -28,6 +28,9 @@ repair_design
 set tie_library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
 repair_tie_fanout -separation 5 $tie_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 $tie_library/sg13g2_tiehi/L_HI
+if {[info exists memory_driver_cell]} {
+  source $::env(FLOW_DIR)/scripts/memory_drivers.tcl
+}
 repair_timing -setup
 source $::env(FLOW_DIR)/scripts/dead_buffers.tcl
 remove_dead_buffers

@@ -43,6 +43,10 @@ set metal5_strap_pitch 20.16
 set macro_strap_pitch 10.08
 
 # PLACEMENT
+# Each memory input is driven by a buffer at the pin edge, which also adds delay where the threshold RAM's
+# data-in hold was thin.
+set memory_driver_pins {^A_(ADDR|DIN|BM|MEN|WEN|REN)}
+set memory_driver_cell sg13g2_buf_2
 set place_density 0.55
 
 # SCAN
