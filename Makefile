@@ -33,6 +33,8 @@ early-upa_core: synth-upa_core
 pictures:
 	convert $(BUILD_DIR)/dsi_bus/place.png -resize 480x480 -colors 64 doc/images/dsi_bus_place.png
 	convert $(BUILD_DIR)/upa_core/place.png -resize 960x -colors 64 doc/images/upa_core_place.png
+	convert $(BUILD_DIR)/dsi_bus/route.png -resize 480x480 -colors 64 doc/images/dsi_bus_route.png
+	convert $(BUILD_DIR)/upa_core/route.png -resize 960x -colors 64 doc/images/upa_core_route.png
 
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on the partition and then the top, and the

@@ -70,3 +70,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 report_clock_skew > $reports_dir/final_skew.rpt
 puts [exec cat $reports_dir/final_timing.rpt]
 report_design_area
+
+# PICTURE
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $level_dir/route.png
