@@ -47,7 +47,78 @@ if {![info exists ::env(VIEW_CORNER)]} {
       lappend kept $line
     }
   }
-  write_text $lef [join $kept \n]
+
+  # PIN ANTENNA AREAS
+  # Each signal pin carries the gate area of the inputs on its net inside the block and the diffusion area
+  # of its drivers and diodes, so that the top judges and repairs the nets across the block's edge. A cell
+  # pin with several entries gives its smallest, which is the stricter figure for both.
+  set pin_areas [dict create]
+  foreach cell_lef $lef_files {
+    set macro ""
+    set pin ""
+    foreach line [split [read_text $cell_lef] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+      } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+        set key [list $macro $pin $kind]
+        if {![dict exists $pin_areas $key] || $area < [dict get $pin_areas $key]} {
+          dict set pin_areas $key $area
+        }
+      }
+    }
+  }
+
+  set block [ord::get_db_block]
+  set antenna_lines [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    set gate_area 0.0
+    set diff_area 0.0
+    foreach iterm [$net getITerms] {
+      set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal] && [dict exists $pin_areas [list {*}$key GATE]]} {
+        set gate_area [expr {$gate_area + [dict get $pin_areas [list {*}$key GATE]]}]
+      }
+      if {[dict exists $pin_areas [list {*}$key DIFF]]} {
+        set diff_area [expr {$diff_area + [dict get $pin_areas [list {*}$key DIFF]]}]
+      }
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set lines {}
+    if {$diff_area > 0} {
+      lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff_area $layer]
+    }
+    if {$gate_area > 0} {
+      lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate_area $layer]
+    }
+    dict set antenna_lines [$bterm getName] $lines
+  }
+
+  # The lines go in after each pin's USE statement. A signal pin of the abstract without a port of the
+  # block stops the view.
+  set with_antennas {}
+  set pin ""
+  foreach line $kept {
+    lappend with_antennas $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [regexp {^\s*USE\s+(SIGNAL|CLOCK)\s*;} $line]} {
+      if {![dict exists $antenna_lines $pin]} {
+        error "abstract pin $pin has no port in the block"
+      }
+      lappend with_antennas {*}[dict get $antenna_lines $pin]
+      set pin ""
+    }
+  }
+  write_text $lef [join $with_antennas \n]
   exit
 }
 

@@ -57,13 +57,45 @@ if {![info exists grt_repair] || $grt_repair} {
 set repair_seconds [expr {[clock seconds] - $start}]
 
 # ANTENNAS
+# The detailed router lengthens nets and moves long runs between layers, so diodes go in with a wide margin
+# below the ratio limit. The repair shifts cells beside its diodes, which undid timing repair on their
+# paths: those cells go back to their places, and only the diodes are legalized around them.
+source $::env(FLOW_DIR)/scripts/eco.tcl
 set start [clock seconds]
 set antenna_iterations 5
 if {[info exists grt_antenna_iterations]} {
   set antenna_iterations $grt_antenna_iterations
 }
-if {$antenna_iterations > 0} {
-  repair_antennas -iterations $antenna_iterations -ratio_margin 30
+set antenna_margin 30
+if {[info exists grt_antenna_margin]} {
+  set antenna_margin $grt_antenna_margin
+}
+# Nets rerouted around the moved diodes are judged again.
+for {set pass 0} {$pass < 3 && $antenna_iterations > 0 && [check_antennas] > 0} {incr pass} {
+  set placed [placement_snapshot]
+  set orientations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set orientations [$inst getName] [$inst getOrient]
+  }
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+  global_route -start_incremental
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    lassign [dict get $placed $name] master location
+    if {[$inst getLocation] ne $location && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setOrient [dict get $orientations $name]
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+  puts "cells put back after antenna repair: $restored"
+  legalize_repaired $placed
+  global_route -end_incremental
 }
 check_antennas -report_file $reports_dir/grt_antennas.rpt
 set antenna_seconds [expr {[clock seconds] - $start}]

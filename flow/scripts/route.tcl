@@ -154,15 +154,49 @@ set start [clock seconds]
 detailed_route -output_drc $reports_dir/route_drc.rpt -save_guide_updates -verbose 1
 set route_seconds [expr {[clock seconds] - $start}]
 
-# The router stops on wires of its own earlier pass at off-grid macro and port pins (DRT-1010) when it
-# reads them back, so every net is routed again along the guides.
-proc route_again {} {
+# REPAIR ROUTING
+# A repair after detailed routing reroutes only the nets that it touched: nets whose pins changed and the
+# nets on new, moved or resized cells. The other wires stay, and the router works around them.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {$iterm getName}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc route_touched {placed pins} {
   global block reports_dir
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  set touched [dict create]
+  dict for {name names} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $names} {
+      dict set touched [$block findNet $name] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+        && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "nets routed again: [dict size $touched]"
   detailed_route -output_drc $reports_dir/route_drc.rpt -save_guide_updates -verbose 1
 }
 
@@ -183,6 +217,8 @@ if {[info exists route_timing_repair] && $route_timing_repair} {
   write_spef $level_dir/6_2_route.spef
   read_corner_spef $level_dir/6_2_route.spef
   set placed [placement_snapshot]
+  set routed_placement $placed
+  set routed_pins [net_pins]
 
   source $platform_dir/fastroute.tcl
   if {[info exists grt_layer_adjustments]} {
@@ -208,7 +244,7 @@ if {[info exists route_timing_repair] && $route_timing_repair} {
   }
   move_trunk_guides
 
-  route_again
+  route_touched $routed_placement $routed_pins
   set repair_seconds [expr {[clock seconds] - $start}]
 }
 
@@ -220,9 +256,10 @@ set start [clock seconds]
 if {[info exists route_antenna_rounds]} {
   for {set round 0} {$round < $route_antenna_rounds && [check_antennas] > 0} {incr round} {
     set placed [placement_snapshot]
+    set pins [net_pins]
     repair_antennas -ratio_margin $route_antenna_margin
     legalize_repaired $placed
-    route_again
+    route_touched $placed $pins
   }
   check_antennas -report_file $reports_dir/route_antennas.rpt
 }

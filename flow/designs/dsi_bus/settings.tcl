@@ -62,9 +62,9 @@ set scaled_corner_rc 1
 set repair_locks_placement 1
 
 # ROUTING
-# Antennas are repaired on the routed wires: diodes placed at global route moved the cells beside them,
-# and the nets routed again around them lost the timing that the repair before them had met.
-set grt_antenna_iterations 0
+# Antennas are repaired at global route against half the ratio limit. Routed ratios came up to 1.4 times
+# the global route's on the same net, where the detailed router took a long run onto a lower layer.
+set grt_antenna_margin 50
 set grt_hold_margin 0.15   ;# ns, extracted hold at the memory inputs came 0.07 ns below the estimate
 set route_antenna_rounds 2
 set route_antenna_margin 20

@@ -61,13 +61,13 @@ set scaled_corner_rc 1
 # margin.
 set cts_setup_margin 0.8
 set cts_slew_margin 15
-set partition_diodes 1
 
 # ROUTING
 # All of this level's wiring runs in the band north of the partitions, so the lower layers keep more of
 # their tracks than the platform's adjustments leave. The links converge on the host FIFO from east and
 # west, and with Metal3 at 0.3 global routing detoured them by up to ten times their length.
 set grt_layer_adjustments {Metal2 0.4 Metal3 0.15}
+set grt_antenna_margin 50
 
 # SCAN
 # Bits 7:0 are the partitions' chains, wired in the RTL.
@@ -79,8 +79,9 @@ set sync_first_stage {*.stage1$*}
 
 # ROUTE REPAIR
 # One round of setup, hold, slew and antenna repair on the extracted wires after the first detailed
-# route, which reroutes every net once.
+# route, then up to two antenna rounds while violations remain.
 set route_timing_repair 1
 set route_setup_margin 0.1
 set route_hold_margin 0.05
 set route_antenna_margin 20
+set route_antenna_rounds 2
