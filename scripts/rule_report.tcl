@@ -12,9 +12,20 @@ proc note {line} {
   lappend report_lines $line
 }
 
-proc broken {rule count examples} {
+# One line per rule with what it covered, then up to ten misses. A rule that covered nothing fails, since a
+# zero from it would say nothing.
+proc verdict {rule count covered coverage examples} {
   global failures
-  note [format "FAIL %-10s %d" $rule $count]
+  if {!$covered} {
+    note [format "FAIL %-11s nothing checked (%s)" $rule $coverage]
+    incr failures
+    return
+  }
+  if {$count == 0} {
+    note [format "ok   %-11s 0 (%s)" $rule $coverage]
+    return
+  }
+  note [format "FAIL %-11s %d (%s)" $rule $count $coverage]
   foreach example [lrange $examples 0 9] {
     note "       $example"
   }
@@ -119,6 +130,33 @@ proc special_boxes {net} {
   return $boxes
 }
 
+# Shapes on one layer of every net of a block, wires, special wires and port pins, as
+# {layer x1 y1 x2 y2 net}.
+proc reserved_layer_boxes {block layer_name} {
+  set result {}
+  foreach net [$block getNets] {
+    set boxes [wire_boxes $net]
+    foreach box [special_boxes $net] {
+      lappend boxes [concat $box 0]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          lappend boxes [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
+            [$pin_box yMax] 0]
+        }
+      }
+    }
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      if {$layer eq $layer_name} {
+        lappend result [list $layer $x1 $y1 $x2 $y2 [$net getName]]
+      }
+    }
+  }
+  return $result
+}
+
 set failures 0
 set report_lines {}
 if {[catch {
@@ -189,14 +227,17 @@ if {[catch {
     }
   }
   set tree_nets [clock_tree_nets $block]
+  set leaf_nets 0
   set trunk_nets 0
   set trunk_length 0
+  set low_length 0
   set access_pieces 0
   set farthest 0
   set examples {}
   set count 0
   dict for {net is_leaf} $tree_nets {
     if {$is_leaf} {
+      incr leaf_nets
       continue
     }
     incr trunk_nets
@@ -217,6 +258,9 @@ if {[catch {
       }
       if {$layer in $low_layers} {
         lappend low $box
+        if {$via == 0} {
+          set low_length [expr {$low_length + max($x2 - $x1, $y2 - $y1)}]
+        }
       }
     }
 
@@ -266,7 +310,7 @@ if {[catch {
         lassign [lindex $pins [lindex $touched 0]] px1 py1 px2 py2
         foreach box $pieces($root) {
           lassign $box layer x1 y1 x2 y2
-          set reach [expr {max($reach, $px1 - $x2, $x1 - $px2, $py1 - $y2, $y1 - $py2)}]
+          set reach [expr {max($reach, $x2 - $px2, $px1 - $x1, $y2 - $py2, $py1 - $y1)}]
         }
       }
       if {[llength $touched] == 1 && $reach <= $access_reach} {
@@ -284,84 +328,111 @@ if {[catch {
         [microns $y1] [microns $x2] [microns $y2] [llength $touched] [microns $reach]]
     }
   }
-  if {$trunk_nets == 0} {
-    error "no clock net above the leaves was found"
-  }
-  if {$trunk_length == 0} {
-    error "the clock nets above the leaves have no routed wire"
-  }
-  if {$count > 0} {
-    broken clock_trunk $count $examples
-  } else {
-    note [format "ok   clock_trunk 0 (%d nets above the leaves, %.0f um of wire; %d pin access pieces below %s, the farthest %.2f um from its pin)" \
-      $trunk_nets [microns $trunk_length] $access_pieces [lindex $clock_trunk_layers 0] [microns $farthest]]
-  }
+  verdict clock_trunk $count [expr {$trunk_nets > 0 && $trunk_length > 0}] [format \
+    "%d nets above the leaves judged, %.0f um of their wire, %.0f um of it below %s; %d pin access pieces, the farthest %.2f um from its pin; %d leaf nets not judged" \
+    $trunk_nets [microns $trunk_length] [microns $low_length] [lindex $clock_trunk_layers 0] $access_pieces \
+    [microns $farthest] $leaf_nets] $examples
 
   # RESERVED METAL5 TRACKS
   # Lines every reserved period from the block origin, and from each partition's origin over the
-  # partition. A shape breaks the rule where it overlaps a line's own track width.
+  # partition. A shape breaks the rule where it overlaps a line's own track width. At the top, each
+  # partition's routed layout is read in place, so its wires are judged in top coordinates together with
+  # the top's wires over it.
   set period [expr {round($reserved_period * $dbu)}]
   set half_width [expr {round($reserved_width * $dbu / 2)}]
   set vertical [expr {$reserved_direction eq "VERTICAL"}]
   set die [$block getDieArea]
   set families [list [list 0 [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getName]]]
+  set shapes [reserved_layer_boxes $block $reserved_layer]
+  set partition_boxes [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $partitions} {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni $partitions} {
       continue
     }
     lassign [$inst getOrigin] origin_x origin_y
     set box [$inst getBBox]
     lappend families [list [expr {$vertical ? $origin_x : $origin_y}] [$box xMin] [$box yMin] [$box xMax] \
       [$box yMax] [$inst getName]]
+
+    if {![dict exists $partition_boxes $master_name]} {
+      set layout $::env(BUILD_DIR)/$master_name/6_final.odb
+      if {![file exists $layout]} {
+        error "no routed layout $layout for $master_name"
+      }
+      set partition_db [odb::dbDatabase_create]
+      odb::read_db $partition_db $layout
+      set partition_block [[$partition_db getChip] getBlock]
+      if {[$partition_block getDbUnitsPerMicron] != $dbu} {
+        error "$layout has [$partition_block getDbUnitsPerMicron] units per micron, the top $dbu"
+      }
+      dict set partition_boxes $master_name [reserved_layer_boxes $partition_block $reserved_layer]
+      odb::dbDatabase_destroy $partition_db
+    }
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "[$inst getName] is placed $orient, which the report does not turn"
+    }
+    set flip_x [expr {$orient in {MY R180} ? -1 : 1}]
+    set flip_y [expr {$orient in {MX R180} ? -1 : 1}]
+    foreach shape [dict get $partition_boxes $master_name] {
+      lassign $shape layer x1 y1 x2 y2 name
+      set xa [expr {$origin_x + $flip_x * $x1}]
+      set xb [expr {$origin_x + $flip_x * $x2}]
+      set ya [expr {$origin_y + $flip_y * $y1}]
+      set yb [expr {$origin_y + $flip_y * $y2}]
+      lappend shapes [list $layer [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] \
+        [expr {max($ya, $yb)}] [$inst getName]/$name]
+    }
   }
-  set shapes 0
+
+  set family_count [llength $families]
+  for {set index 0} {$index < $family_count} {incr index} {
+    set checked($index) 0
+  }
+  set tracks 0
+  foreach family $families {
+    lassign $family offset fx1 fy1 fx2 fy2 owner
+    set low [expr {$vertical ? $fx1 : $fy1}]
+    set high [expr {$vertical ? $fx2 : $fy2}]
+    incr tracks [expr {int(floor(double($high - $offset) / $period)) - int(ceil(double($low - $offset) / $period)) + 1}]
+  }
   set count 0
   set examples {}
-  foreach net [$block getNets] {
-    set boxes [wire_boxes $net]
-    foreach box [special_boxes $net] {
-      lappend boxes [concat $box 0]
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach pin_box [$bpin getBoxes] {
-          lappend boxes [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
-            [$pin_box yMax] 0]
-        }
-      }
-    }
-    foreach box $boxes {
-      lassign $box layer x1 y1 x2 y2
-      if {$layer ne $reserved_layer} {
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2 name
+    set low [expr {$vertical ? $x1 : $y1}]
+    set high [expr {$vertical ? $x2 : $y2}]
+    set length [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
+    set index -1
+    foreach family $families {
+      incr index
+      lassign $family offset fx1 fy1 fx2 fy2 owner
+      if {$x2 <= $fx1 || $x1 >= $fx2 || $y2 <= $fy1 || $y1 >= $fy2} {
         continue
       }
-      incr shapes
-      set low [expr {$vertical ? $x1 : $y1}]
-      set high [expr {$vertical ? $x2 : $y2}]
-      foreach family $families {
-        lassign $family offset fx1 fy1 fx2 fy2 owner
-        if {$x2 <= $fx1 || $x1 >= $fx2 || $y2 <= $fy1 || $y1 >= $fy2} {
-          continue
-        }
-        set line [expr {$offset + int(ceil(double($low - $half_width - $offset) / $period)) * $period}]
-        if {$line - $half_width < $high} {
-          incr count
-          lappend examples [format "%s on %s at %.3f, reserved track of %s at %.3f" [$net getName] $layer \
-            [microns $low] $owner [microns $line]]
-          break
-        }
+      set checked($index) [expr {$checked($index) + $length}]
+      set line [expr {$offset + int(ceil(double($low - $half_width - $offset) / $period)) * $period}]
+      if {$line - $half_width < $high} {
+        incr count
+        lappend examples [format "%s on %s at %.3f, reserved track of %s at %.3f" $name $layer [microns $low] \
+          $owner [microns $line]]
+        break
       }
     }
   }
-  if {$shapes == 0} {
-    error "no shape on $reserved_layer to judge"
+  set covered 1
+  set lengths {}
+  set index 0
+  foreach family $families {
+    lappend lengths [format "%s %.0f um" [lindex $family 5] [microns $checked($index)]]
+    if {$checked($index) == 0} {
+      set covered 0
+    }
+    incr index
   }
-  if {$count > 0} {
-    broken reserved $count $examples
-  } else {
-    note [format "ok   reserved 0 (%d shapes on %s, %d track families every %.2f um)" $shapes $reserved_layer \
-      [llength $families] $reserved_period]
-  }
+  verdict reserved $count $covered [format "%d shapes on %s checked against %d reserved tracks every %.2f um, wire by owner of the tracks: %s" \
+    [llength $shapes] $reserved_layer $tracks $reserved_period [join $lengths ", "]] $examples
 
   # PADDING
   # Each covered cell needs a free site on both sides: the next cell in its row, fillers aside, lies at
@@ -378,6 +449,7 @@ if {[catch {
     lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] [$master getName] [$inst getName]]
   }
   set covered 0
+  set gaps_checked 0
   set count 0
   set examples {}
   foreach row [array names row_cells] {
@@ -396,6 +468,7 @@ if {[catch {
       if {$index < $last} {
         lappend gaps [expr {[lindex $cells [expr {$index + 1}] 0] - $x2}]
       }
+      incr gaps_checked [llength $gaps]
       foreach gap $gaps {
         if {$gap < $need} {
           incr count
@@ -406,14 +479,8 @@ if {[catch {
       }
     }
   }
-  if {$covered == 0} {
-    error "no covered cell to judge"
-  }
-  if {$count > 0} {
-    broken padding $count $examples
-  } else {
-    note "ok   padding 0 ($covered covered cells, each with a free site on both sides)"
-  }
+  verdict padding $count [expr {$covered > 0}] [format "%d cells of %d padded masters checked, %d neighbour gaps" \
+    $covered [llength $padded_masters] $gaps_checked] $examples
 } message]} {
   puts "ERROR rule_report: $message"
   exit 2

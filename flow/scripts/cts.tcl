@@ -252,89 +252,218 @@ if {[info exists repair_locks_placement] && $repair_locks_placement} {
 }
 optimize_mirroring
 
-# PARTITION ANTENNA DIODES
-# A partition's abstract carries no antenna figures, so neither the router nor check_antennas sees the gates
-# behind its inputs. A diode is placed beside each partition input and beside each gate that a partition
-# output drives. A net that spans under 50 um holds too little metal to reach the kit's ratio of 200 over
-# a minimum gate, so it gets none.
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+# CLOCK CELL SPACING
+# The detailed router takes guides as a cost, not a bound, so it joins two pins of a clock net above the
+# leaves on Metal1 to Metal3 wherever that is cheaper than climbing to Metal4 at both ends, which was the
+# case for most such pins under 15 um apart. The clock cells on these nets are moved apart until each pair
+# of their pins is at least 25 um apart, and only the moved cells are legalized.
+set clock_cell_spacing 25.0   ;# um
+if {[info procs legalize_repaired] eq ""} {
+  source $::env(FLOW_DIR)/scripts/eco.tcl
 }
 
-# The point just outside the keep-out across from a partition pin, or the driver's place where the core
-# has no row there.
-proc partition_edge_point {inst iterm} {
-  global partition_halo
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set core [$block getCoreArea]
-  set halo [ord::microns_to_dbu $partition_halo]
-  lassign [$iterm getAvgXY] found x y
-  if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - $halo - [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  } else {
-    set y [expr {[$box yMax] + $halo}]
-  }
-  if {$y >= [$core yMin]} {
-    return [list $x $y]
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      return [lrange [$driver getAvgXY] 1 2]
-    }
-  }
-  return [list $x [expr {[$box yMax] + $halo}]]
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-if {[info exists partition_diodes] && $partition_diodes} {
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diode_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $partitions} {
+proc movable_clock_cell {iterm} {
+  set inst [$iterm getInst]
+  return [expr {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"}]
+}
+
+# Pairs of pins on one clock net above the leaves that lie closer than the spacing, as {net a b}, with
+# an empty pin for a port.
+proc close_clock_pairs {spacing} {
+  set pairs {}
+  dict for {net is_leaf} [clock_tree_nets] {
+    if {$is_leaf} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [net_span $net] < 50} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        lappend diode_pins [list $net $iterm [partition_edge_point $inst $iterm]]
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend diode_pins [list $net $load [lrange [$load getAvgXY] 1 2]]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [list $iterm {*}[pin_point $iterm]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list "" [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set last [expr {[llength $points] - 1}]
+    for {set first 0} {$first < $last} {incr first} {
+      lassign [lindex $points $first] pin_a ax ay
+      for {set second [expr {$first + 1}]} {$second <= $last} {incr second} {
+        lassign [lindex $points $second] pin_b bx by
+        if {abs($ax - $bx) + abs($ay - $by) < $spacing} {
+          lappend pairs [list $net $pin_a $pin_b]
         }
       }
     }
   }
-  set count 0
-  foreach entry $diode_pins {
-    lassign $entry net iterm point
-    lassign $point x y
-    set diode [odb::dbInst_create $block $diode_master partition_diode_[incr count]]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-  }
-  puts "partition antenna diodes: $count"
-  global_connect
-  detailed_placement
+  return $pairs
 }
+
+# Free row spans by row, so that a moved cell lands on a free legal place. Legalizing the moved cells
+# among locked neighbours put most of them back into the hole that they had left.
+proc row_occupancy {} {
+  global padded_masters padding_sites row_orient
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [dict create]
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] {}
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set first [tcl::mathfunc::min {*}[dict keys $rows]]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pad [expr {[$master getName] in $padded_masters ? $padding_sites * $site_width : 0}]
+    set box [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+    if {[$master isBlock] && [$inst getHalo] ne "NULL"} {
+      set halo [$inst getHalo]
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {$x1 - [$halo xMin]}] [expr {$y1 - [$halo yMin]}] [expr {$x2 + [$halo xMax]}] \
+        [expr {$y2 + [$halo yMax]}]]
+    }
+    lappend taken [list $box [$inst getName]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ""]
+  }
+  foreach entry $taken {
+    lassign $entry box name
+    lassign $box x1 y1 x2 y2
+    set y [expr {$first + max(0, ($y1 - $first) / $row_height) * $row_height}]
+    for {} {$y < $y2} {incr y $row_height} {
+      if {[dict exists $rows $y] && $y + $row_height > $y1} {
+        dict lappend rows $y [list $x1 $x2 $name]
+      }
+    }
+  }
+  return $rows
+}
+
+proc place_is_free {rows y x1 x2 self} {
+  if {![dict exists $rows $y]} {
+    return 0
+  }
+  foreach span [dict get $rows $y] {
+    lassign $span low high name
+    if {$name ne $self && $x1 < $high && $low < $x2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The load moves rather than the driver, away from the other pin along the axis on which they are already
+# farther apart, to the nearest free place at the spacing or beyond.
+proc spread_clock_pairs {spacing} {
+  global padded_masters padding_sites row_orient
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [row_occupancy]
+  set moved {}
+  foreach pair [close_clock_pairs $spacing] {
+    lassign $pair net pin_a pin_b
+    if {$pin_b eq "" || ![movable_clock_cell $pin_b] || ([$pin_b isOutputSignal] && $pin_a ne ""
+        && [movable_clock_cell $pin_a])} {
+      lassign [list $pin_b $pin_a] pin_a pin_b
+    }
+    if {$pin_b eq "" || ![movable_clock_cell $pin_b]} {
+      continue
+    }
+    if {$pin_a eq ""} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set ax [expr {([$box xMin] + [$box xMax]) / 2}]
+      set ay [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [pin_point $pin_a] ax ay
+    }
+    lassign [pin_point $pin_b] bx by
+    set dx [expr {$bx - $ax}]
+    set dy [expr {$by - $ay}]
+    if {abs($dx) + abs($dy) >= $spacing} {
+      continue
+    }
+    set inst [$pin_b getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set offset_x [expr {$bx - $x}]
+    set offset_y [expr {$by - $y}]
+    set width [$master getWidth]
+    set pad [expr {[$master getName] in $padded_masters ? $padding_sites * $site_width : 0}]
+    set sign_x [expr {$dx < 0 ? -1 : 1}]
+    set sign_y [expr {$dy < 0 ? -1 : 1}]
+    set found 0
+    for {set reach 0} {$reach < 80 && !$found} {incr reach} {
+      for {set rows_off 0} {$rows_off <= min($reach, 12) && !$found} {incr rows_off} {
+        set sites [expr {$reach - $rows_off}]
+        foreach {row_sign site_sign} {1 1 -1 1 1 -1 -1 -1} {
+          set new_x [expr {$x + $sign_x * $sites * $site_width * $site_sign}]
+          set new_y [expr {$y + $sign_y * $rows_off * $row_height * $row_sign}]
+          if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} {
+            continue
+          }
+          if {abs($new_x + $offset_x - $ax) + abs($new_y + $offset_y - $ay) < $spacing} {
+            continue
+          }
+          if {[place_is_free $rows $new_y [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] [$inst getName]]} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {!$found} {
+      continue
+    }
+    set kept {}
+    foreach span [dict get $rows $y] {
+      if {[lindex $span 2] ne [$inst getName]} {
+        lappend kept $span
+      }
+    }
+    dict set rows $y $kept
+    dict lappend rows $new_y [list [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] [$inst getName]]
+    set orient [dict get $row_orient $new_y]
+    $inst setOrient $orient
+    $inst setLocation $new_x $new_y
+    dict set moved [$inst getName] 1
+  }
+  return [dict size $moved]
+}
+
+set spacing [ord::microns_to_dbu $clock_cell_spacing]
+set close_before [llength [close_clock_pairs $spacing]]
+set clock_cells_moved 0
+for {set round 0} {$round < 3} {incr round} {
+  set placed [placement_snapshot]
+  set moved 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set count [spread_clock_pairs $spacing]
+    if {$count == 0} {
+      break
+    }
+    incr moved $count
+  }
+  if {$moved == 0} {
+    break
+  }
+  incr clock_cells_moved $moved
+  legalize_repaired $placed
+}
+set close_after [llength [close_clock_pairs $spacing]]
+puts "clock pin pairs under $clock_cell_spacing um: $close_before before, $close_after after $clock_cells_moved moves"
 
 check_placement -verbose
 estimate_parasitics -placement

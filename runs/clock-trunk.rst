@@ -1,0 +1,130 @@
+Clock trunks below Metal4
+=========================
+
+The rule report failed the clock-trunk rule on 53 partition nets and 121 top nets. Nearly every miss was
+a piece of Metal1 to Metal3 that joined two pins of one clock net above the leaves, a buffer and the
+buffer or clock gate beside it, or two clock gates of one cluster.
+
+Cause
+-----
+
+The global route of these nets was clean. In ``6_1_grt.odb`` of the partition, ``clknet_leaf_9_clk``
+and ``delaynet_9_clk`` have lower-layer guides only as the via stack in each pin's routing cell, and
+their trunk runs on Metal4 and Metal5. The detailed router left those guides anyway:
+
+::
+
+  delaynet_9_clk, guides Metal3 only in (633.6 230.4)-(640.8 237.6) and the two other pin cells
+    wire Metal3 636.86 235.94 662.5 236.14     (26 um through four cells with no Metal3 guide)
+  clknet_leaf_9_clk, clock gates 9 um apart, Metal5 guide straight between their cells
+    wire Metal3 353.66 829.82 362.98 830.02
+
+In the detailed router a guide is a cost and not a bound: an edge outside the net's guides costs twice
+its length, and every via costs four layer pitches. Climbing from a Metal1 pin to Metal4 and back at
+the far pin costs about 15 um of wire, so a link shorter than about 15 um, or a little longer where part
+of it lies in the pin cells, is cheaper below Metal4 whatever the guides say. Moving guides (the route
+stage's trunk guides) can not change that. On the committed partition, 32 of the 43 spanning-tree links
+under 15 um between trunk pins belong to failing nets, against 27 of 274 links over 60 um.
+
+Fix
+---
+
+The clock tree stage now moves clock cells apart after the tree is legalized, until every pair of pins
+on a clock net above the leaves is 25 um apart or more (Manhattan). The load moves, not the driver, to
+the nearest free legal place found from a row map that holds padding, memory halos and blockages. Only
+the moved cells are then legalized, with the rest locked. Letting the legalizer find the place instead
+put almost every moved cell back into the hole that it had left (201 close pairs before, 123 after).
+
+::
+
+  clock pin pairs under 25.0 um: 201 before, 16 after 303 moves
+
+Results
+-------
+
+Partition, from the committed ``4_place.odb``: clock tree, global route and the final stage from the
+working tree's scripts, route from the committed ``route.tcl`` with the new clock tree stage, 3 threads.
+Figures from the rule report and from the flow's own reports of each ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Committed ``build/dsi_bus``
+     - Clock cells apart
+   * - clock-trunk misses
+     - 53
+     - 14
+   * - trunk wire below Metal4 (pin access included)
+     - 2061 um of 47211 um
+     - 1588 um of 50767 um
+   * - clock pin pairs under 25 um in ``6_final.odb``
+     - 201 (at the clock tree)
+     - 29
+   * - setup / hold, flow estimate after final
+     - +0.393 / +0.083 ns
+     - +0.379 / +0.084 ns
+   * - router violations, antenna nets (route stage)
+     - 0, 1
+     - 0, 2
+   * - reserved tracks, padding
+     - clean
+     - clean
+
+Of the 14 misses left, 11 still join two pins (most of them pairs under 25 um again, or 20 to 35 um
+apart), two are short Metal3 jogs inside a trunk with no pin, and one runs 14.2 um from its only pin.
+The pairs under 25 um grew from 16 to 29 between the clock tree and the final layout, because the
+global route stage resizes clock buffers and legalizes without locks, and moved some of them back
+together.
+
+The top was run from the committed ``build/upa_core/4_place.odb`` through the clock tree, global route,
+route and final stages (committed ``route.tcl``, 3 threads). Its first global route stopped on a padding
+check after the committed antenna repair put a diode beside ``u_event_merger.link_message[95]``, so the
+global route was run again with the antenna section then in the working tree, which puts displaced
+cells back. The clock tree stage reported:
+
+::
+
+  clock pin pairs under 25.0 um: 304 before, 7 after 349 moves
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Committed ``build/upa_core``
+     - Post-route round ``build/h-eco``
+     - Clock cells apart
+   * - clock-trunk misses
+     - 121
+     - 119
+     - 5
+   * - trunk wire below Metal4 (pin access included)
+     - 2579 um of 66513 um
+     - 2426 um of 66478 um
+     - 1591 um of 74652 um
+   * - setup / hold, flow estimate after final
+     - -0.071 / +0.015 ns
+     - +0.004 / +0.035 ns
+     - -0.034 / +0.048 ns
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+Of the five misses left at the top, three join two pins 10 to 20 um apart and two run 17 and 19.5 um
+from their only pin. The setup figure is the event merger path, which the post-route round of
+``build/h-eco`` met and this run did not.
+
+With the partitions read in place, the reserved-track rule judged 277,883 um of each partition's Metal5
+wire in top coordinates, and 1,530,073 um of the top's own, with no miss.
+
+Not checked
+-----------
+
+- Sign-off was not run on either level. The partition's views were not rewritten, so the top's tree and
+  timing used the committed partition views, while its GDS and the rule report used the new partition.
+- The spacing of 25 um was the only value tried. The 14 misses left were not fixed.
+- The second antenna net of the partition's route stage was not looked at.
+- The top's setup of -0.034 ns was not analysed, and no run separates the effect of the moved clock
+  cells from that of the working tree's antenna section.
+- The reserved-track rule with partitions in place was not seen to fail on a bad case of its own.
