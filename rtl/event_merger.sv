@@ -66,6 +66,9 @@ module event_merger (
   logic [3:0][2:0]  envelope_count;
   logic [3:0][1:0]  credit_outstanding;
   logic [3:0][94:0] head_entry;
+  logic [4:0][30:0] following_upper;  // op and header fields once the writer has popped its own source
+  logic [4:0]       serving;          // one-hot source of the record being written
+  logic             record_envelope;
   logic [3:0]       receive_drop;
   logic [3:0]       credit_grant;
   logic [4:0]       source_pop;
@@ -74,10 +77,12 @@ module event_merger (
   for (genvar b = 0; b < 4; b++) begin : gen_receiver
     wire [379:0] entry;               // four entries of 95 bits
     logic [1:0]       write_pointer;
-    logic [1:0]       read_pointer;
+    logic [3:0]       read_select;      // one-hot head entry
+    logic [3:0]       following_select;
+    logic [94:0]      head;
+    logic [30:0]      following;
     logic             accept;
     logic             envelope_return;
-    logic             head_envelope;
 
     assign link_op[b] = link_message[b][62:60];
     assign accept = link_valid[b] & (receive_count[b] != 3'd4);
@@ -104,13 +109,24 @@ module event_merger (
       assign entry[95*i +: 95] = stored;
     end
 
-    assign head_entry[b] = entry[95*read_pointer +: 95];
-    assign head_envelope = (head_entry[b][94:92] == OP_ENVELOPE);
+    assign following_select = serving[b] ? {read_select[2:0], read_select[3]} : read_select;
+
+    always_comb begin
+      head = 95'd0;
+      following = 31'd0;
+      for (int i = 0; i < 4; i++) begin
+        head = head | ({95{read_select[i]}} & entry[95*i +: 95]);
+        following = following | ({31{following_select[i]}} & entry[95*i + 64 +: 31]);
+      end
+    end
+
+    assign head_entry[b] = head;
+    assign following_upper[b] = following;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= 2'd0;
-        read_pointer <= 2'd0;
+        read_select <= 4'b0001;
         receive_count[b] <= 3'd0;
         envelope_count[b] <= 3'd0;
         credit_outstanding[b] <= 2'd0;
@@ -120,11 +136,11 @@ module event_merger (
           write_pointer <= write_pointer + 2'd1;
         end
         if (source_pop[b]) begin
-          read_pointer <= read_pointer + 2'd1;
+          read_select <= {read_select[2:0], read_select[3]};
         end
         receive_count[b] <= receive_count[b] + {2'd0, accept} - {2'd0, source_pop[b]};
         envelope_count[b] <= envelope_count[b] + {2'd0, accept & (link_op[b] == OP_ENVELOPE)}
-                           - {2'd0, source_pop[b] & head_envelope};
+                           - {2'd0, source_pop[b] & record_envelope};
         if (bus_resetting[b]) begin
           credit_outstanding[b] <= 2'd0;
           credit_pending[b] <= 1'b0;
@@ -178,61 +194,74 @@ module event_merger (
   logic [4:0][2:0]  source_op;
   logic [4:0][59:0] source_message;
   logic [4:0][31:0] source_stamp;
-  logic [4:0]       source_more;
 
   for (genvar b = 0; b < 4; b++) begin : gen_source
     assign source_op[b] = head_entry[b][94:92];
     assign source_message[b] = head_entry[b][91:32];
     assign source_stamp[b] = head_entry[b][31:0];
-    assign source_more[b] = (receive_count[b] > {2'd0, source_pop[b]});
   end
 
   assign source_op[4] = OP_TOP_REG;
   assign source_message[4] = {12'd0, top_record_address, top_record_value};
   assign source_stamp[4] = 32'd0;
-  assign source_more[4] = top_record_valid & ~source_pop[4];
+  assign following_upper[4] = {OP_TOP_REG, source_message[4][59:32]};
   assign top_record_taken = source_pop[4];
 
   // RECORD WRITER
   logic        writer_active;
   logic [2:0]  writer_source;
   logic [1:0]  writer_index;
+  logic        writer_header;       // active with the header next
   logic [2:0]  record_op;
-  logic [59:0] record_message;
-  logic [31:0] record_stamp;
   logic        record_event;
+  logic [27:0] record_upper;        // message bits 59:32, for the header
+  logic [31:0] record_lower;        // message bits 31:0
+  logic [31:0] record_stamp;
+  logic [59:0] record_message;
   logic        record_room;
   logic        record_drop;
   logic        record_finish;
+
+  assign record_message = {record_upper, record_lower};
+  // write_last is only set while the writer is active, and never at the header.
+  assign record_room = (free_words[9:2] != 8'd0) | (~record_event & free_words[1]);
+  assign record_drop = writer_header & ~record_room;
+  assign write_valid = writer_header ? record_room : writer_active;
+  assign record_finish = record_drop | (write_accept & write_last);
+
+  // NEXT RECORD
+  // The next source is chosen from registers alone, so the choice runs beside the current record's finish
+  // rather than after it. It is only taken when the writer is idle or finishing, and a finishing writer
+  // pops exactly its own source, which leaves that receiver's second entry at the head.
+  logic [4:0]  source_waiting;
   logic [4:0]  source_above;
   logic [4:0]  candidates;
+  logic [4:0]  next_grant;
   logic [2:0]  next_source;
+  logic [30:0] next_upper;
 
-  assign record_op = source_op[writer_source];
-  assign record_message = source_message[writer_source];
-  assign record_stamp = source_stamp[writer_source];
-  assign record_event = (record_op == OP_EVENT);
-  assign record_room = (free_words >= (record_event ? 10'd4 : 10'd2));
-  assign record_drop = writer_active & (writer_index == 2'd0) & ~record_room;
-  assign write_valid = writer_active & ((writer_index != 2'd0) | record_room);
-  assign write_last = (writer_index == (record_event ? 2'd3 : 2'd1));
-  assign record_finish = record_drop | (write_valid & write_accept & write_last);
+  assign source_pop = {5{record_finish}} & serving;
 
-  for (genvar s = 0; s < 5; s++) begin : gen_pop
-    assign source_pop[s] = record_finish & (writer_source == s);
+  for (genvar b = 0; b < 4; b++) begin : gen_waiting
+    assign source_waiting[b] = serving[b] ? (receive_count[b] > 3'd1) : (receive_count[b] != 3'd0);
   end
+
+  assign source_waiting[4] = top_record_valid & ~serving[4];
 
   assign source_above = 5'b11110 << writer_source;
 
   // Round robin: the first source after the last one served.
-  assign candidates = ((source_more & source_above) != 5'd0) ? (source_more & source_above) : source_more;
+  assign candidates = ((source_waiting & source_above) != 5'd0) ? (source_waiting & source_above)
+                                                                 : source_waiting;
+
+  assign next_grant = candidates & ~(candidates - 5'd1);
 
   always_comb begin
     next_source = 3'd0;
-    for (int s = 4; s >= 0; s--) begin
-      if (candidates[s]) begin
-        next_source = s[2:0];
-      end
+    next_upper = 31'd0;
+    for (int s = 0; s < 5; s++) begin
+      next_source = next_source | ({3{next_grant[s]}} & s[2:0]);
+      next_upper = next_upper | ({31{next_grant[s]}} & following_upper[s]);
     end
   end
 
@@ -240,13 +269,40 @@ module event_merger (
     if (!rst_n) begin
       writer_active <= 1'b0;
       writer_source <= 3'd0;
+      serving <= 5'd0;
       writer_index <= 2'd0;
+      writer_header <= 1'b0;
+      record_op <= 3'd0;
+      record_event <= 1'b0;
+      record_envelope <= 1'b0;
+      record_upper <= 28'd0;
+      write_last <= 1'b0;
     end else if (~writer_active | record_finish) begin
-      writer_active <= (source_more != 5'd0);
+      writer_active <= (source_waiting != 5'd0);
       writer_source <= next_source;
+      serving <= next_grant;
       writer_index <= 2'd0;
+      writer_header <= (source_waiting != 5'd0);
+      {record_op, record_upper} <= next_upper;
+      record_event <= (next_upper[30:28] == OP_EVENT);
+      record_envelope <= (next_upper[30:28] == OP_ENVELOPE);
+      write_last <= 1'b0;
     end else if (write_valid & write_accept) begin
       writer_index <= writer_index + 2'd1;
+      writer_header <= 1'b0;
+      write_last <= record_event ? (writer_index == 2'd2) : (writer_index == 2'd0);
+    end
+  end
+
+  // The rest of the record is copied while its header waits, from the head that stays in place until
+  // the record is finished. Its select is a register, unlike the header fields' above.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_lower <= 32'd0;
+      record_stamp <= 32'd0;
+    end else if (writer_index == 2'd0) begin
+      record_lower <= source_message[writer_source][31:0];
+      record_stamp <= source_stamp[writer_source];
     end
   end
 
@@ -314,5 +370,21 @@ module event_merger (
       drop_other <= other_sum[16] ? 16'hFFFF : other_sum[15:0];
     end
   end
+
+  // ASSERTIONS
+  // The writer's copies must match the head of its source for the whole record.
+  assert property (@(posedge clk)
+    !rst_n || !writer_active
+    || ({record_op, record_upper} == {source_op[writer_source], source_message[writer_source][59:32]}
+        && record_event == (record_op == OP_EVENT) && record_envelope == (record_op == OP_ENVELOPE)
+        && serving == 5'(1 << writer_source)
+        && write_last == (writer_index == (record_event ? 2'd3 : 2'd1))
+        && writer_header == (writer_index == 2'd0)));
+
+  assert property (@(posedge clk) !rst_n || writer_active || !(writer_header || write_last));
+
+  assert property (@(posedge clk)
+    !rst_n || !writer_active || writer_index == 2'd0
+    || {record_lower, record_stamp} == {source_message[writer_source][31:0], source_stamp[writer_source]});
 
 endmodule
