@@ -57,11 +57,9 @@
       "+test=spi",
       "+test=commands",
       "+test=latency",
-      "+test=readout",
       "+test=threshold",
-      "+test=reset_core",
-      "+test=reset_bus",
-      "+test=default_filter"
+      "+test=reset",
+      "+test=slicer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,7 +37,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - Framed records with a header word, written whole; readout one block at a time, paced by credits
        against free receiver entries less an event reserve; every loss counted.
-     - ``test=readout``
+     - ``test=workload`` (readout part; ``test=readout`` alone)
    * - D4
      - The router waits on a partition's ``dn_ready`` while a command frame is sent, so later SPI words
        overwrite the bridge's hold register and are lost silently.
@@ -118,7 +118,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - Each link message is one whole record, envelope words carry sensor and index, and a record is
        written whole or dropped whole.
-     - ``test=readout``
+     - ``test=workload`` (readout part; ``test=readout`` alone)
    * - R3
      - Holding threshold writes until the window closes blocks slot commands behind them on the down
        link; swapping banks at every window start restores an old or half-written curve.
@@ -145,7 +145,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - Credits are granted only against FIFO space as well, counting records in flight, and 64 words are
        kept for events, responses and register values.
-     - ``test=readout``
+     - ``test=workload`` (readout part; ``test=readout`` alone)
 
 Floorplan changes after the first routing
 -----------------------------------------

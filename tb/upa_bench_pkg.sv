@@ -1075,13 +1075,22 @@ package upa_bench_pkg;
   localparam int KIND_PDCM     = 0;
   localparam int KIND_RESPONSE = 1;
 
+  // Timing of the answer to one command: chip time against its nominal value, and the decimation phase
+  // (strobe count modulo 4) on which the frame starts, or -1 for the first strobe after the delay.
+  typedef struct {
+    int  delay;
+    real chip_scale;
+    int  phase;
+  } answer_timing_t;
+
   class sensor_burst;
     longint start = 0;
     int kind = 0;
     int sensor = 0;
     int number = 0;
     int fault = 0;
-    int chip_strobes = 0;
+    real chip_strobes = 0.0;     // transceiver samples per chip, not always whole
+    int phase = -1;
     byte        chips[$];
     word_list_t words;
   endclass
@@ -1093,6 +1102,8 @@ package upa_bench_pkg;
     int pdcm_gap = 4;            // chips between frames
     int sensor_order[3] = '{0, 1, 2};
     int response_delay = 96;
+    real chip_scale = 1.0;           // the sensor's chip time against CHIP_SAMPLES
+    answer_timing_t answer_timing[$];    // per command, ahead of response_delay and chip_scale
     bit check_quiet = 0;             // the bus must stay silent
     int constant_level = -1;         // idle current without noise, when not negative
     longint resume_at = 0;
@@ -1100,7 +1111,8 @@ package upa_bench_pkg;
     sensor_burst pending[$];
     sensor_burst current;
     int chip_index = 0;
-    int strobe_in_chip = 0;
+    int strobe_in_burst = 0;
+    longint strobe_count = 0;
     logic [7:0] noise = '0;
 
     // receive window
@@ -1120,12 +1132,13 @@ package upa_bench_pkg;
       noise = 8'h5A ^ 8'(number * 37);
     endfunction
 
-    function int burst_cycles(input int chip_count);
-      return chip_count * env.parts[bus].chip_samples() * 32;
+    function int burst_cycles(input int chip_count, input real scale = chip_scale);
+      return int'($ceil(real'(chip_count * env.parts[bus].chip_samples() * 32) * scale));
     endfunction
 
     function void schedule(input longint start, input int kind, input int sensor, input int number, input int fault,
-                           input chip_list_t chips, input word_list_t words);
+                           input chip_list_t chips, input word_list_t words, input real scale = chip_scale,
+                           input int phase = -1);
       sensor_burst burst;
       burst = new();
       burst.start = start;
@@ -1133,7 +1146,8 @@ package upa_bench_pkg;
       burst.sensor = sensor;
       burst.number = number;
       burst.fault = fault;
-      burst.chip_strobes = env.parts[bus].chip_samples() * 4;
+      burst.chip_strobes = real'(env.parts[bus].chip_samples() * 4) * scale;
+      burst.phase = phase;
       burst.chips = chips;
       burst.words = words;
       pending.push_back(burst);
@@ -1143,11 +1157,13 @@ package upa_bench_pkg;
     function logic [9:0] next_sample(input bit rx_enable);
       int level;
       noise = {noise[6:0], noise[7] ^ noise[5] ^ noise[4] ^ noise[3]};
-      if (current == null && pending.size() > 0 && pending[0].start <= env.now()) begin
+      strobe_count++;
+      if (current == null && pending.size() > 0 && pending[0].start <= env.now() &&
+          (pending[0].phase < 0 || strobe_count % 4 == pending[0].phase)) begin
         current = pending[0];
         pending.delete(0);
         chip_index = 0;
-        strobe_in_chip = 0;
+        strobe_in_burst = 0;
         if (!(rx_enable || ignore)) begin
           env.check(0, "sensor frames inside the receive window",
                     $sformatf("bus %0d frame starts with rx_enable low", bus));
@@ -1164,9 +1180,9 @@ package upa_bench_pkg;
         1: level = LEVEL_ONE;
         default: level = LEVEL_TWO;
       endcase
-      strobe_in_chip++;
-      if (strobe_in_chip == current.chip_strobes) begin
-        strobe_in_chip = 0;
+      // A chip edge between two strobes shows from the first strobe after it.
+      strobe_in_burst++;
+      if (real'(strobe_in_burst) >= real'(chip_index + 1) * current.chip_strobes - 1.0e-6) begin
         chip_index++;
         if (chip_index == current.chips.size()) begin
           if (current.kind == KIND_PDCM) begin
@@ -1229,6 +1245,11 @@ package upa_bench_pkg;
       int fault;
       chip_list_t frame;
       word_list_t none;
+      answer_timing_t timing;
+      timing = '{delay: response_delay, chip_scale: chip_scale, phase: -1};
+      if (answer_timing.size() > 0) begin
+        timing = answer_timing.pop_front();
+      end
       if (env.command_seen(bus, bits, answer, fault)) begin
         frame = frame_chips(response_symbols(answer));
         if (fault == FAULT_SYMBOL) begin
@@ -1236,9 +1257,11 @@ package upa_bench_pkg;
           frame[2 + 3 * 3 + 1] = 2;
           frame[2 + 3 * 3 + 2] = 2;
         end
-        schedule(stop + response_delay, KIND_RESPONSE, -1, 0, fault, frame, none);
+        schedule(stop + timing.delay, KIND_RESPONSE, -1, 0, fault, frame, none, timing.chip_scale, timing.phase);
         window_kind = 2;
-        response_end = stop + response_delay + burst_cycles(frame.size());
+        // waiting for the phase takes up to three strobes
+        response_end = stop + timing.delay + burst_cycles(frame.size(), timing.chip_scale) +
+                       ((timing.phase < 0) ? 0 : 24);
       end else begin
         window_kind = 3;
       end
@@ -1315,6 +1338,7 @@ package upa_bench_pkg;
     function void abort();
       ignore = 1;
       pending.delete();
+      answer_timing.delete();
       current = null;
       window_kind = 0;
     endfunction

@@ -533,7 +533,8 @@ module upa_core_tb;
     submit(r);
   endtask
 
-  // Counters that must be zero after clean traffic.
+  // Counters that must be zero after clean traffic. The reads go while the FIFO still holds the traffic's last
+  // records, which come back on MISO meanwhile.
   task automatic check_clean_counters(input string where);
     spi_request r;
     r = new();
@@ -629,7 +630,6 @@ module upa_core_tb;
     end
     read_sample_counters("second");
     pulse_sync_stop();
-    drain("workload");
     check_clean_counters("workload counters");
     env.expect_nothing_left("workload");
     figure = 0.0;
@@ -1134,10 +1134,12 @@ module upa_core_tb;
 
   // Echo set-up of one bus: timings, windows, gains and a flat threshold for all three sensors.
   task automatic setup_echo_bus(input int b, input int win_words, input int gain0[3], input int gain_step[3],
-                                input int base);
+                                input int base, input bit configured = 0);
     spi_request r;
     logic [31:0] points[$];
-    configure_bus(b);
+    if (!configured) begin
+      configure_bus(b);
+    end
     r = new();
     for (int s = 0; s < 3; s++) begin
       r.reg_write(b, PR_WIN_WORDS + s, win_words);
@@ -1217,7 +1219,6 @@ module upa_core_tb;
       cycles(100);
     end
     pulse_sync_stop();
-    drain("latency");
     check_clean_counters("latency counters");
     env.expect_nothing_left("latency");
   endtask
@@ -1305,7 +1306,8 @@ module upa_core_tb;
   // Readout on two buses while all four report echo bursts, then bursts that the receivers must drop and
   // count, then a readout that fills the FIFO while events keep their reserve, with a rejected ENV_READ and
   // a soft reset of bus 0 in the middle of its readout; last, blocks that run past word 159.
-  task automatic test_readout();
+  // After the workload and its tolerance check the buses keep their timings and short filters.
+  task automatic test_readout(input bit configured = 0);
     int gains[3];
     int steps[3];
     int masks[$];
@@ -1317,12 +1319,17 @@ module upa_core_tb;
     spi_request r;
     word_list_t quiet;
     auto_read = 1;
-    calibrate_time();
+    if (!configured) begin
+      calibrate_time();
+    end
     gains = '{256, 256, 256};
     steps = '{0, 8, 24};
     masks = '{7, 0};
     for (int b = 0; b < 4; b++) begin
-      setup_echo_bus(b, 8, gains, steps, 40);
+      for (int s = 0; s < 3; s++) begin
+        env.profile_mode[b][s] = 0;
+      end
+      setup_echo_bus(b, 8, gains, steps, 40, configured);
       write_slot_table(b, SLOT_CYCLES, masks);
       env.set_profile(b, 0, one_echo_per_word(b, 0, 8));
       env.set_profile(b, 1, words_of('{16'h0000, 16'h0000, 16'h0F00, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h00F0}));
@@ -1667,7 +1674,8 @@ module upa_core_tb;
   // rst_n low for 8 cycles in mid-traffic, with an SPI frame, sync_start and a strobe in the first cycle
   // after it; then rst_n at every half cycle across an SPI word's crossing into the core clock; then commands
   // in test mode.
-  task automatic test_reset_core();
+  // After the soft-reset test, buses 0 and 1 already have this set-up.
+  task automatic test_reset_core(input bit configured = 0);
     int gains[3];
     int steps[3];
     int masks[$];
@@ -1675,22 +1683,24 @@ module upa_core_tb;
     longint release_cycle;
     real release_ns;
     auto_read = 1;
-    calibrate_time();
-    gains = '{256, 256, 256};
-    steps = '{0, 16, 0};
-    masks = '{7, 0};
-    for (int b = 0; b < 2; b++) begin
-      setup_echo_bus(b, 8, gains, steps, 40);
-      write_slot_table(b, SLOT_CYCLES, masks);
-      for (int s = 0; s < 3; s++) begin
-        env.profile_mode[b][s] = 1;
-        env.echo_count[b][s] = 2;
+    if (!configured) begin
+      calibrate_time();
+      gains = '{256, 256, 256};
+      steps = '{0, 16, 0};
+      masks = '{7, 0};
+      for (int b = 0; b < 2; b++) begin
+        setup_echo_bus(b, 8, gains, steps, 40);
+        write_slot_table(b, SLOT_CYCLES, masks);
+        for (int s = 0; s < 3; s++) begin
+          env.profile_mode[b][s] = 1;
+          env.echo_count[b][s] = 2;
+        end
       end
+      submit_ctrl(4'b0011);
+      drain("set-up");
     end
-    submit_ctrl(4'b0011);
-    drain("set-up");
     start_schedules(40);
-    wait_brc(0, 1);
+    wait_brc(0, env.brc_count[0] + 1);
     r = new();
     env.envelope_unknown_ok = 1;
     void'(r.bus(0, msg_env_read(0, 0, 40)));
@@ -1937,54 +1947,109 @@ module upa_core_tb;
     wait_brc(0, env.brc_count[0] + 2, 70000);
     cycles(int'(frame_end_after_brc(0, 2) + 500 - env.now()));
     pulse_sync_stop();
-    drain("after the soft reset");
     check_clean_counters("soft reset counters");
     env.expect_nothing_left("soft reset");
   endtask
 
-  // TEST: RESET FILTER
+  // TEST: SLICER
   // Command responses through the reset filter (8 taps of 32) at the shortest chip time of 4 samples. The
-  // commands test covers the reset chip time of 11. The answer is delayed by one more transceiver sample each
-  // time, so that the chip edges meet every phase of the decimation by 4.
-  task automatic test_default_filter();
+  // commands test covers the reset chip time of 11, and the workload run the short filters. The first batch
+  // is at the stated chip time, the next two are 2% fast and slow.
+  task automatic test_slicer();
     spi_request r;
-    int seen[4];
+    int base[4];
     auto_read = 1;
     calibrate_time();
-    foreach (chip_times[c]) begin
-      r = new();
-      for (int b = 0; b < 4; b++) begin
-        r.reg_write(b, PR_CHIP_SAMPLES, chip_times[c]);
-        r.reg_write(b, PR_BIT_CYCLES, BIT_CYCLES);
-        r.reg_write(b, PR_CRM_TIMEOUT, CRM_TIMEOUT);
-        r.reg_read_value(b, PR_COEF + 7, 32, 32'hFFFFFFFF);
-      end
-      submit(r);
-      for (int k = 0; k < 4; k++) begin
-        r = new();
-        for (int b = 0; b < 4; b++) begin
-          seen[b] = buses[b].commands_seen;
-          buses[b].response_delay = 96 + 8 * k;
-          void'(r.bus(b, msg_tx_cmd({4'(1 + k % 3), 4'h4, 16'(16'h1000 * chip_times[c] + 16 * k + b)})));
-        end
-        submit(r);
-        for (int b = 0; b < 4; b++) begin
-          wait_commands(b, seen[b] + 1, 20000);
-          wait_idle(b, 20000);
-        end
-      end
-      drain($sformatf("responses at %0d samples per chip", chip_times[c]));
-      r = new();
-      for (int b = 0; b < 4; b++) begin
-        r.reg_read_value(b, PR_CRM_ERRORS, 0, 32'hFFFFFFFF);
-      end
-      submit(r);
-      drain("response errors");
+    r = new();
+    for (int b = 0; b < 4; b++) begin
+      r.reg_write(b, PR_CHIP_SAMPLES, CHIP_SAMPLES);
+      r.reg_write(b, PR_BIT_CYCLES, BIT_CYCLES);
+      r.reg_write(b, PR_CRM_TIMEOUT, CRM_TIMEOUT);
+      r.reg_read_value(b, PR_COEF + 7, 32, 32'hFFFFFFFF);
+      base[b] = buses[b].commands_seen;
     end
-    env.expect_nothing_left("default filter");
+    submit(r);
+    answer_batch(0, 0.0, 0.0, base);
+    chip_time_tolerance(base);
+    drain("slicer");
+    env.expect_nothing_left("slicer");
   endtask
 
-  int chip_times[1] = '{4};
+  // TEST: SHORT FILTERS AT 2% CHIP-TIME ERROR
+  // After the workload, whose set-up leaves every bus with its short filter at 4 samples per chip.
+  task automatic test_short_filters();
+    int base[4];
+    for (int b = 0; b < 4; b++) begin
+      base[b] = buses[b].commands_seen;
+    end
+    chip_time_tolerance(base);
+    drain("short filters");
+    env.expect_nothing_left("short filters");
+  endtask
+
+  // Two batches of answers, each starting on the four phases of the decimation by 4 and holding twelve chips
+  // at level 1 (status 8, data 0x888n), entered from level 0 or 2 and left to level 0 or 2. Two buses answer
+  // 2% fast and the other two 2% slow, swapped in the second batch (+fast and +slow give other errors, in
+  // percent). Last, the response error counts.
+  task automatic chip_time_tolerance(inout int base[4]);
+    spi_request r;
+    real fast;
+    real slow;
+    if (!$value$plusargs("fast=%f", fast)) begin
+      fast = 2.0;
+    end
+    if (!$value$plusargs("slow=%f", slow)) begin
+      slow = 2.0;
+    end
+    answer_batch(1, fast, slow, base);
+    answer_batch(2, fast, slow, base);
+    for (int b = 0; b < 4; b++) begin
+      wait_commands(b, base[b], 60000);
+      wait_idle(b, 20000);
+    end
+    r = new();
+    for (int b = 0; b < 4; b++) begin
+      r.reg_read_value(b, PR_CRM_ERRORS, env.parts[b].crm_errors, 32'hFFFFFFFF);
+    end
+    submit(r);
+  endtask
+
+  // Four commands to every bus. The next batch goes once each bus has started the third command of this
+  // one, so that the command queues never overflow. Batch 0 is at the stated chip time. In batch 1 buses 0
+  // and 2 are fast, in batch 2 buses 1 and 3, so that each chip time meets all four entry and exit levels
+  // at every phase.
+  task automatic answer_batch(input int batch, input real fast, input real slow, inout int base[4]);
+    spi_request r;
+    answer_timing_t timing;
+    int entry;
+    logic [3:0] address;
+    logic [3:0] last;
+    for (int b = 0; b < 4; b++) begin
+      wait_commands(b, base[b] - 1, 60000);
+    end
+    r = new();
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        timing.delay = 96;
+        timing.phase = k;
+        if (batch == 0) begin
+          timing.chip_scale = 1.0;
+          void'(r.bus(b, msg_tx_cmd({4'(1 + k % 3), 4'h4, 16'(16'h4000 + 16 * k + b)})));
+        end else begin
+          timing.chip_scale = ((b + batch) % 2 == 1) ? 1.0 - fast / 100.0 : 1.0 + slow / 100.0;
+          entry = (k + b) % 4;
+          address = entry[0] ? 4'h3 : 4'h1;     // 022 or 020 before the run
+          last = entry[1] ? 4'hD : 4'h0;        // 200 or 012 after it
+          void'(r.bus(b, msg_tx_cmd({address, 4'h8, {12'h888, last} ^ 16'h5A5A ^ 16'(b)})));
+        end
+        buses[b].answer_timing.push_back(timing);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      base[b] += 4;
+    end
+    submit(r);
+  endtask
 
   // WATCHDOG
   initial begin
@@ -2041,7 +2106,11 @@ module upa_core_tb;
     #(6.0 * period_ns);
     core_reset(16, period_ns / 4.0);
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        test_short_filters();
+        test_readout(1);
+      end
       "spi": test_spi();
       "commands": test_commands();
       "latency": test_latency();
@@ -2049,7 +2118,11 @@ module upa_core_tb;
       "threshold": test_threshold();
       "reset_core": test_reset_core();
       "reset_bus": test_reset_bus();
-      "default_filter": test_default_filter();
+      "reset": begin
+        test_reset_bus();
+        test_reset_core(1);
+      end
+      "slicer": test_slicer();
       default: env.check(0, "test name", {"unknown test ", test_name});
     endcase
     finish_run();
