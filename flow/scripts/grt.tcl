@@ -52,6 +52,11 @@ if {![info exists grt_repair] || $grt_repair} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
+
+  # The legalization above pulls some clock cells back beside each other, so they are spaced again.
+  source $::env(FLOW_DIR)/scripts/eco.tcl
+  source $::env(FLOW_DIR)/scripts/clock_spacing.tcl
+  space_clock_cells $clock_cell_spacing
   global_route -end_incremental -congestion_report_file $reports_dir/grt_incremental_congestion.rpt
 }
 set repair_seconds [expr {[clock seconds] - $start}]

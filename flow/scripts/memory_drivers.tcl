@@ -2,8 +2,9 @@
 # Every memory address, data, mask and enable pin gets a buffer of its own, placed just outside the pin
 # keep-out across from the pin, so that the long wire from the logic ends at a buffer input and the
 # memory pin sees a wire of a few microns. Left to repair, the address pins were driven across the band
-# and broke the memories' 0.595 ns slew limit. The buffers are kept from later repair, which would
-# otherwise move or remove them. Pins held at a constant and the clock are left alone.
+# and broke the memories' 0.595 ns slew limit. The buffers are not marked dont_touch: hold repair fails
+# on a net whose only load is such a cell (RSZ-3009), and the memories' inputs have setup slack that
+# no repair would remove them for. Pins held at a constant and the clock are left alone.
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set drivers 0
@@ -50,13 +51,6 @@ foreach inst [$block getInsts] {
     set name memory_driver_$drivers
     insert_buffer -buffer_cell $memory_driver_cell -load_pins $load -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
-    set driven [$iterm getNet]
-    $driven setDoNotTouch 1
-    foreach driver [$driven getITerms] {
-      if {[$driver isOutputSignal]} {
-        [$driver getInst] setDoNotTouch 1
-      }
-    }
     incr drivers
     incr count
   }
