@@ -456,10 +456,10 @@ These views rest on estimates or leave something out:
 - The partitions are timed at the top through their own extracted models, not their netlists.
 - The per-corner parasitics are one nominal extraction with the capacitance scaled by 1.12 (slow) and
   0.88 (fast).
-- The model holds no derate, and the chip's cell derate does not reach its setup and hold arcs. At slow
-  the block's own timing with the functional constraints gives 2.660 ns of setup on the transceiver
-  ports and 3.211 ns on the sync ports, where the trial below reads 2.800 and 3.448 ns with a chip
-  buffer more in each path. The chip should keep about 0.3 ns of margin on the model's input checks at
+- The model holds no derate, and the chip's cell derate does not reach its setup and hold arcs. On the
+  top's post-route repaired layout before release 1.0, the block's own timing at slow with the functional
+  constraints gave 2.660 ns of setup on the transceiver ports and 3.211 ns on the sync ports, where the
+  trial on the same views read 2.800 and 3.448 ns with a chip buffer more in each path. The chip should keep about 0.3 ns of margin on the model's input checks at
   slow, or derate them with ``set_timing_derate -cell_check``.
 - The model holds only the late clock-to-output. The early arrival is up to 0.58 ns earlier at slow
   (``spi_miso``, 1.94 against 2.52 ns), and up to 0.07 ns on the transceiver outputs, so hold at chip inputs
@@ -483,7 +483,7 @@ pin settings give. It also fails on a chip net left unrouted, a routing violatio
 Its cases are an abstract with a TopMetal2 obstruction, one with ``clk`` moved to the south edge and one
 with Metal5 obstructed over the whole block, and it failed on each.
 
-On the views of the top with its post-route repair round (run in ``build/h-handoff``):
+On the views of release 1.0 (``make signoff`` from a clean checkout of cc7838f, runs/release-1.0.rst):
 
 - 28 of the chip's TopMetal2 straps (4 um wide, each net at a 100.8 um pitch) crossed the block and
   joined its straps by 1064 TopVia2 on each of ``VDD`` and ``VSS``.
@@ -500,20 +500,20 @@ On the views of the top with its post-route repair round (run in ``build/h-hando
      - Hold slow / typ / fast (ns)
    * - ``dsiB_``
      - 3.1 ns
-     - 2.800 / 3.830 / 4.383
-     - 0.503 / 0.273 / 0.142
+     - 2.165 / 3.475 / 4.191
+     - 0.244 / 0.123 / 0.054
    * - ``sync_start``, ``sync_stop``
      - 3.9 ns
-     - 3.448 / 3.877 / 4.128
-     - 0.870 / 0.506 / 0.307
+     - 3.310 / 3.783 / 4.058
+     - 0.993 / 0.594 / 0.375
    * - ``host_irq``
      - 3.9 ns
-     - 3.530 / 3.891 / 4.087
-     - 0.592 / 0.360 / 0.236
+     - 3.545 / 3.920 / 4.122
+     - 0.564 / 0.327 / 0.200
    * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
      - 45 ns
-     - 1.562 / 2.834 / 3.543
-     - 0.847 / 0.437 / 0.223
+     - 1.373 / 2.750 / 3.499
+     - 0.962 / 0.513 / 0.267
 
 The tightest setup is ``spi_miso``, launched on the falling edge of ``spi_sck``. The transceiver and
 interrupt hold figures use the late clock-to-output (see Estimates). The chip's own cells in the trial

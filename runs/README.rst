@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. The RTL was frozen at commit 669ba2e, whose release build is
-the first sign-off of both levels from a clean checkout. Timing is at the slow corner with 5% OCV and 0.26 ns setup
+the first sign-off of both levels from a clean checkout; the event merger changed after it, with its
+reason (event-merger.rst). Release 1.0 (cc7838f) is the first build in which both levels pass sign-off.
+A trial's commit is the one that landed the change it tried, since trials ran before their commit. Timing is at the slow corner with 5% OCV and 0.26 ns setup
 uncertainty unless a record says otherwise; hold is at the fast corner. A dash is a figure the run did
 not reach.
 
@@ -196,3 +198,102 @@ not reach.
      - 0
      - 420,324
      - release.rst
+   * - flat timing, Liberty revision
+     - 20f2bab
+     - both
+     - flat timing
+     - +0.004
+     - 0
+     - +0.035
+     - -
+     - -
+     - -
+     - flat-timing.rst
+   * - data-flow band, 1199.52 um
+     - 5b7c52f + guides
+     - ``upa_core``
+     - global route
+     - -4.022
+     - -151.288
+     - -
+     - not converged
+     - -
+     - -
+     - top-floorplan.rst
+   * - data-flow band, 1300.32 um
+     - 5b7c52f + guides
+     - ``upa_core``
+     - global route
+     - -1.425
+     - -16.826
+     - -
+     - 159,312
+     - -
+     - -
+     - top-floorplan.rst
+   * - data-flow band, 1399.44 um
+     - 5b7c52f + guides
+     - ``upa_core``
+     - global route
+     - -0.672
+     - -3.820
+     - -
+     - 138,798
+     - -
+     - -
+     - top-floorplan.rst
+   * - antennas at global route
+     - c522a79
+     - ``dsi_bus``
+     - sign-off (antenna, routing, drc, lvs)
+     - +0.403
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - -
+     - antennas.rst
+   * - clock cells spaced
+     - 80d7621
+     - both
+     - final
+     - +0.379 / -0.034
+     - -
+     - +0.084 / +0.048
+     - 0
+     - 0
+     - -
+     - clock-trunk.rst
+   * - merger source select
+     - 3ec52f6
+     - ``upa_core``
+     - placement
+     - +1.201
+     - 0
+     - -
+     - -
+     - -
+     - 366,391
+     - event-merger.rst
+   * - release 1.0
+     - cc7838f
+     - ``dsi_bus``
+     - sign-off
+     - +0.358
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 436,329
+     - release-1.0.rst
+   * - release 1.0
+     - cc7838f
+     - ``upa_core``
+     - sign-off
+     - +0.477
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 433,569
+     - release-1.0.rst

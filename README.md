@@ -8,71 +8,83 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst); integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-![placed partition](doc/images/dsi_bus_place.png)
+![routed top](doc/images/upa_core_route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. `make signoff` was run from a clean checkout of
-commit 669ba2e (release build, 8 flow threads, 7 sign-off threads): both levels were rebuilt to GDS and
-judged, and every figure below comes from that run unless the row names another. The partition's
-sign-off verdict is OPEN, with one antenna net left. The top's was FAIL on four slew pins, with its
-setup (-0.071 ns at one endpoint), antennas and the partition's verdict open. Commit 7516f14 adds one
-round of repair after the top's first detailed route; that round was run on the release layout (7
-threads) and the whole top sign-off then read OPEN: 28 checks pass, setup +0.004 ns and hold +0.035 ns,
-with antennas (16 nets), electrical (two SRAM address slews) and the partition's verdict open. Top rows
-below give both runs. Open items with their figures are in [signoff/pending](signoff/pending), and the
-run records in [runs/](runs/README.rst).
+Both levels are **signed off by the sign-off command**: `signoff run` gives SIGNOFF PASS on `dsi_bus`
+(29 checks) and on `upa_core` (30 checks, the partition's verdict included). The design as a whole is
+**not signed off**, because one project rule is still open: the rule report's clock-trunk rule fails on 21
+partition nets and 13 top nets (short Metal1 to Metal3 links between clock pins, see below and
+[signoff/pending](signoff/pending)). Every other own check passes.
+
+Release 1.0 is commit cc7838f. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran from a
+clean checkout of it (the flow started at f19bcd2, whose files differ from cc7838f only in
+signoff/pending; the clone was moved to cc7838f before the sign-off runs began). Every figure below comes
+from that run unless the row names another. The record is in [runs/release-1.0.rst](runs/release-1.0.rst),
+and the run records in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.378 ns, hold +0.083 ns, both modes (slack passes) | `signoff run` on `dsi_bus` |
-| Clock, top | 115 MHz, slow and fast corners, 5% OCV | release: setup -0.071 ns (1 endpoint), hold +0.015 ns; with the post-route round: +0.004 and +0.035 ns (met) | `signoff run` on `upa_core`; runs/release.rst |
-| Transceiver ports | 3.1 ns in and out | met (sign-off port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
+| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.358 ns, hold +0.086 ns, both modes | `signoff run` on `dsi_bus` |
+| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.477 ns, hold +0.046 ns, both modes | `signoff run` on `upa_core` |
+| Transceiver ports | 3.1 ns in and out | met (port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
 | Sync and interrupt ports | 3.9 ns | met | `signoff run` (slack, sdc) |
 | SPI ports | 45 ns against `spi_sck` | met | `signoff run` (slack, sdc) |
-| Flat timing across the hierarchy | setup and hold met | release: setup -0.277 ns, hold -0.031 ns; with the post-route round: -0.166 ns and -0.001 ns | `make check-flat-timing` |
+| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.375 ns, hold +0.005 ns (fast corner, both modes, at the input port `scan_in[9]`); met | `make check-flat-timing` |
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
 | Throughput | 8 cycles per sample | 8.000 on every bus | `bench_cycles_per_sample` |
-| Static IR drop | 1.5% per level (3% per rail) | partition 0.06%, top 0.18% | `signoff run` (ir) |
-| Partition size | about 16,000 cells | 16,436 logic cells, 17,768 synthesized, 22,425 placed | `signoff run` on `dsi_bus` |
-| Whole design | about 77,000 placed cells | 77,491 over both levels | `signoff run` on `upa_core` (levels) |
-| Partition outline | 56% utilization at RTL freeze | 940.80 by 934.08 um from 478,727 um2 of cells and memories; 66.0% once the tree and repair are in | runs/release.rst |
-| Top outline | about 3.85 by 1.2 mm | 3847.20 by 1399.44 um (global routing did not converge at 1.2 or 1.3 mm) | doc/plan.rst |
-| Manufacturability rules | rule report clean | reserved tracks and padding clean at both levels; clock-trunk rule fails (53 nets partition, 121 top) | `make rules-dsi_bus rules-upa_core` |
+| Slicer tolerance | 2% chip-time error, runs of 12 equal chips | passes at 2% fast and slow, both filters (fails at 2.3% fast) | bench `test=slicer`, runs/slicer-tolerance.rst |
+| Static IR drop | 1.5% per level (3% per rail) | partition 0.055%, top 0.18% | `signoff run` (ir) |
+| Partition size | about 16,000 cells | 16,436 logic cells, 17,768 synthesized | `signoff run` on `dsi_bus` |
+| Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 109,570 placed instances with the clock trees, buffers and diodes | `signoff run` on `upa_core` (levels) |
+| Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
+| Top outline | about 3.85 by 1.2 mm; locked ceiling 5,383,926 um2 | 3847.20 by 1399.44 um; no lower height routed with the data-flow band (review F4) | runs/top-floorplan.rst |
+| Manufacturability rules | rule report clean | reserved tracks and padding clean at both levels; clock-trunk rule fails on 21 partition nets and 13 top nets (from 53 and 121 before the clock cells were spaced) | `make rules-dsi_bus rules-upa_core` |
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
-| Antennas | no violation | partition 1 net (ratio 209.4 of 200); top 24 nets (16 with the post-route round) | `signoff run` (antenna) |
-| Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.3%; in CI | `signoff run` (coverage) |
+| Antennas | no violation | none at either level | `signoff run` (antenna) |
+| Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
 
 ## RTL freeze
 
-The RTL is frozen at commit 669ba2e. The last changes before the freeze came from the runs: the chip
+The RTL was frozen at commit 669ba2e. The last changes before the freeze came from the runs: the chip
 slicer no longer decides on the middle step of an edge with the reset-default filter, and the receive
 filter recodes its Booth digits ahead of the tap register, which took the partition's worst path off the
 multiply. The partition's measured area on the frozen RTL is 349,519 um2 of standard cells after scan
 replacement and 129,208 um2 of memories; at 56% utilization that gives a core of 854,870 um2 and an
-outline of 940.80 by 934.08 um (878,782 um2), which is a goal of the partition's sign-off from here on.
-Later RTL changes need a reason from a report, a review or a failing test.
+outline of 940.80 by 934.08 um (878,782 um2), which is now a locked limit.
+
+One change came after the freeze. The event merger's record writer was restructured, because the top's
+worst setup path ran from a receiver's read pointer through about 30 cells to the writer's source select
+(-0.071 ns in the top's release sign-off of 669ba2e). The writer now chooses its next source from
+registers alone, beside the current record's finish rather than after it, and copies that record's type
+and header fields; the receivers' heads are selected one-hot. Records are written in the same cycles as
+before, whole and round-robin, and the credit counts are unchanged. At placement the source select went
+from +0.060 ns to +2.93 ns (runs/event-merger.rst).
 
 ## Known weaknesses
 
 These were found by reasoning, probes or the runs, and are not covered by a failing check:
 
-- The slicer's tolerance of 2% chip-time error for runs of up to 12 equal chips has no test, and with the
-  reset-default filter at 4 samples per chip a 0-to-2 edge now leaves the decision on the chip's last
-  sample, so the tolerance is doubtful for that filter.
-- Two surviving slicer mutants (a stuck ``decided`` term) suggest that term may be redundant; this was not
-  settled. Four top mutants survive (control mutants 85%).
+- The slicer's margin over the 2% chip-time tolerance is about 0.2% (fails at 2.3% fast with either
+  filter). Chip times above 4 samples were not run with an error.
+- Surviving mutants, listed without a test that kills them: partition four of 30 (the slicer's `decided`
+  term, which would need `CHIP_SAMPLES` rewritten mid-frame, which the interface forbids; a readout credit
+  constant, the filter's `partial_keep` reset and an envelope address constant) and two control mutants
+  in the envelope readout; top one of 30 and three control mutants (two registers never reset in the symbol decoder and link registers, and the slicer's `decided` term); top mutants 96.7%, control 85%.
 - The slicer's first filter sample after reset has no reset value; no frame can be running then.
-- The bench's eight runs take 42 s in all, and sign-off notes that over 40 s slows gate-level simulation
-  and mutants.
-- The top's worst setup path (event merger receiver read pointer to the writer's source select, about 30
-  cells) has little margin even where it is met; pipelining the source select would change the RTL after
-  freeze and was not done.
-- The top's GDS was not read with a stricter antenna deck than sign-off's, and the partitions' inputs are
-  not judged for antennas at the top (their abstract has no antenna values).
-- Flat timing and the top's sign-off disagree by about 0.2 ns on the merger path and on one command-router
-  hold path; the cause was not analysed.
+- The bench's seven runs take about 28 s in all, but simulated cycles fell only 5%; on a loaded machine
+  the total can pass the 40 s that sign-off notes.
+- The partition's timing views assume no slew at the clock pin and a fixed slew at each input, so the
+  top's sign-off is optimistic by up to 0.06 ns on partition-to-top paths and 0.40 ns on top-to-partition
+  paths; flat timing, which passes, is the measure there (runs/flat-timing.rst).
+- The equivalence of the new event merger with the frozen one was checked only to 8 cycles from reset.
+- Long nets cannot be held to Metal4 and Metal5 in this OpenROAD (no per-net layer range); antennas are met
+  by diodes and jumpers alone. The partition's abstract has no partial metal areas.
+- The top's GDS was not read with a stricter antenna deck than sign-off's.
+- The hand-off Liberty model has no OCV derate on its setup and hold arcs (about 0.25 ns optimistic at the
+  slow corner) and gives only the late clock-to-output (doc/integration.rst).
 
 ## Building and testing
 
@@ -89,12 +101,16 @@ partition's flow through placement with the floorplan check, and `signoff run --
 partition and on the top's synthesized netlist.
 
 `make signoff` rebuilds every level to GDS, runs `signoff run` on `dsi_bus` (while the top is built) and
-then on `upa_core`, and the project's own checks: flat timing across the hierarchy, scan shift through
-every chain, the four-state reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan
-checks and the rule report, each with its bad case. `NUM_CORES` sets the flow's threads and
-`SIGNOFF_CORES` the sign-off's; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout
-it took 1 hour 30 minutes on this machine (8 flow threads, 7 sign-off threads). The SDC sets no slew limit on clock paths, so no clock-tree slew
-check of our own is needed.
+then on `upa_core`, builds the hand-off views with their checks and the integration trial, and runs the
+project's own checks: flat timing across the hierarchy, scan shift through every chain, the four-state
+reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan checks and the rule report,
+each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` the sign-off's;
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout it took 80 minutes on this machine (8 flow threads, 7 sign-off threads). The SDC sets no slew limit on clock paths, so
+no clock-tree slew check of our own is needed.
+
+`make handoff` builds the views that chip integration receives into `build/handoff` (GDS with the
+partitions and fill, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode, rule
+report); `make check-views integration-trial` checks them (doc/integration.rst).
 
 Flow stages, each rerun only when the content of its inputs changes (`NUM_CORES` pins the threads):
 
