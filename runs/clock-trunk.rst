@@ -128,3 +128,36 @@ Not checked
 - The top's setup of -0.034 ns was not analysed, and no run separates the effect of the moved clock
   cells from that of the working tree's antenna section.
 - The reserved-track rule with partitions in place was not seen to fail on a bad case of its own.
+
+Spacing again after global route, and release 1.0
+--------------------------------------------------
+
+The global route stage's repair legalizes every cell, which pulled some spaced pairs back together (26 pairs
+under 25 um at the partition's global route, 27 at the top's). The spacing procedures now live in one file
+that both stages source, and the global route stage spaces the clock cells again after its repair, inside
+its incremental route (26 to 10 pairs at the partition, 27 to 10 at the top).
+
+In the release 1.0 build (8 threads) the rule still fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - ``dsi_bus`` nets
+     - ``upa_core`` nets
+   * - trunk guides moved to Metal4 and Metal5 (release of 669ba2e)
+     - 53
+     - 121
+   * - clock cells spaced after the tree (trial builds, 3 threads)
+     - 14
+     - 5
+   * - spaced again after global route (release 1.0, 8 threads)
+     - 21 (1,698 um below Metal4)
+     - 13 (2,220 um below Metal4)
+
+The two spacing runs differ in thread count and in the antenna and memory-driver changes around them, so
+the rise from the trial to the release is not put down to the second spacing. The misses are again pin to
+pin links between clock pins a little over 25 um apart, or pieces up to 27 um from their only pin. Three
+different attempts have missed the rule; it stays in signoff/pending. What is left to try is routing the
+trunk nets on their own before the rest with Metal4 as their lowest layer, which this flow's router
+cannot do net by net.
