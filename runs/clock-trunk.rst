@@ -158,6 +158,5 @@ In the release 1.0 build (8 threads) the rule still fails:
 The two spacing runs differ in thread count and in the antenna and memory-driver changes around them, so
 the rise from the trial to the release is not put down to the second spacing. The misses are again pin to
 pin links between clock pins a little over 25 um apart, or pieces up to 27 um from their only pin. Three
-different attempts have missed the rule; it stays in signoff/pending. What is left to try is routing the
-trunk nets on their own before the rest with Metal4 as their lowest layer, which this flow's router
-cannot do net by net.
+different attempts have missed the rule; it stays in signoff/pending. Not tried: routing the trunk nets on
+their own, ahead of the rest, with Metal4 as their lowest layer.
