@@ -194,3 +194,13 @@ and each row names the run that covers it.
        split per receiver and working placement regions first. Outline, straps, reserved tracks and port
        budgets are unchanged.
      - Top floorplan record (three heights to global route).
+   * - F5
+     - The event merger's writer chose its next source after the current record's last word, from the
+       receivers' head state through the round-robin and credits in one cycle: about 30 cells, -0.071 ns
+       in the top's release sign-off of 669ba2e.
+     - serious
+     - The writer picks the next source from registers beside the current record's finish and copies its
+       header fields; heads are selected one-hot. Records keep their cycles, stay whole and round-robin,
+       and credits are unchanged.
+     - Bench (all runs), merger assertions on the copied fields, top placement (+2.93 ns at the source
+       select), release 1.0 sign-off.
