@@ -22,7 +22,8 @@ Release 1.0 is commit cc7838f. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF
 clean checkout of it (the flow started at f19bcd2, whose files differ from cc7838f only in
 signoff/pending; the clone was moved to cc7838f before the sign-off runs began). Every figure below comes
 from that run unless the row names another. The record is in [runs/release-1.0.rst](runs/release-1.0.rst),
-and the run records in [runs/](runs/README.rst).
+and the run records in [runs/](runs/README.rst). Since both levels pass, `signoff run --release` was run at each level on that
+build and gave SIGNOFF PASS at both.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
