@@ -39,7 +39,7 @@ build and gave SIGNOFF PASS at both.
 | Slicer tolerance | 2% chip-time error, runs of 12 equal chips | passes at 2% fast and slow, both filters (fails at 2.3% fast) | bench `test=slicer`, runs/slicer-tolerance.rst |
 | Static IR drop | 1.5% per level (3% per rail) | partition 0.055%, top 0.18% | `signoff run` (ir) |
 | Partition size | about 16,000 cells | 16,436 logic cells, 17,768 synthesized | `signoff run` on `dsi_bus` |
-| Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 109,570 placed instances with the clock trees, buffers and diodes | `signoff run` on `upa_core` (levels) |
+| Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 109,570 placed instances with the clock trees, buffers and diodes | `signoff run` (size) at both levels; placed instances counted by scripts/band_utilization.tcl on the release build |
 | Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
 | Top outline | about 3.85 by 1.2 mm; locked ceiling 5,383,926 um2 | 3847.20 by 1399.44 um; no lower height routed with the data-flow band (review F4) | runs/top-floorplan.rst |
 | Manufacturability rules | rule report clean | reserved tracks and padding clean at both levels; clock-trunk rule fails on 21 partition nets and 13 top nets (from 53 and 121 before the clock cells were spaced) | `make rules-dsi_bus rules-upa_core` |
