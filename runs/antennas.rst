@@ -101,7 +101,7 @@ diodes ended 49 to 134 um from the gate they protect, where legalization found n
 Top
 ---
 
-We judged the post-route repaired top layout (``h-eco``) with the new abstract, then took out the 448
+We judged the post-route repaired top layout (commit 7516f14) with the new abstract, then took out the 448
 partition diodes and ran the post-route repair on that layout, with the routing of the touched nets
 only, at 1 thread:
 
@@ -137,7 +137,7 @@ The working tree then also held other changes to the clock-tree script and the t
    * - Antenna nets in sign-off
      - 0
    * - Diodes in the layout
-     - 94 (497 in ``h-eco``)
+     - 94 (497 in the layout of commit 7516f14)
    * - Route stage (s, 2 threads)
      - 1205 (904 route, 290 repair, 9 antennas)
    * - Final setup / hold (ns)

@@ -92,7 +92,7 @@ cells back. The clock tree stage reported:
 
    * - Top
      - Committed ``build/upa_core``
-     - Post-route round ``build/h-eco``
+     - Post-route round of commit 7516f14
      - Clock cells apart
    * - clock-trunk misses
      - 121
@@ -113,7 +113,7 @@ cells back. The clock tree stage reported:
 
 Of the five misses left at the top, three join two pins 10 to 20 um apart and two run 17 and 19.5 um
 from their only pin. The setup figure is the event merger path, which the post-route round of
-``build/h-eco`` met and this run did not.
+the layout of commit 7516f14 met and this run did not.
 
 With the partitions read in place, the reserved-track rule judged 277,883 um of each partition's Metal5
 wire in top coordinates, and 1,530,073 um of the top's own, with no miss.
