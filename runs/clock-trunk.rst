@@ -112,7 +112,7 @@ cells back. The clock tree stage reported:
      - 0
 
 Of the five misses left at the top, three join two pins 10 to 20 um apart and two run 17 and 19.5 um
-from their only pin. The setup figure is the event merger path, which the post-route round of
+from their only pin. The setup figure is the event merger path, which the post-route round in
 the layout of commit 7516f14 met and this run did not.
 
 With the partitions read in place, the reserved-track rule judged 277,883 um of each partition's Metal5
