@@ -58,7 +58,7 @@ signoff:
 	cat $(SIGNOFF_DIR)/dsi_bus.log; \
 	signoff run signoff/upa_core.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for step in handoff check-views integration-trial handoff-cases \
-	    check-flat-timing check-scan-dsi_bus check-scan-upa_core check-x check-latency check-tm2 \
+	    check-flat-timing check-boundary-paths check-merger check-scan-dsi_bus check-scan-upa_core check-x check-latency check-tm2 \
 	    check-floorplan-dsi_bus check-floorplan-upa_core check-cases check-floorplan-case rules-case; do \
 	  $(MAKE) $$step || status=1; \
 	done; \

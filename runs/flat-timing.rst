@@ -184,3 +184,266 @@ Not checked
   the post-route repaired layout alone.
 - The scan-shift and four-state reset checks also read ``libs.ref`` Liberty, at the typical corner. They
   use cell functions only, so they were left as they are.
+
+Partition views with slew tables
+--------------------------------
+
+The top's flow and sign-off time each copy of ``dsi_bus`` by the routed partition's views. We read what
+``write_timing_model`` (OpenSTA 3.1.0 in OpenROAD 26Q2) writes into them:
+
+- Input setup and hold are one value for each edge, found at the slew and arrival that the session's SDC
+  gives the input. That is the ``sg13g2_buf_4`` driver, whose own delay is counted in as well.
+- Clock-to-output arcs are tables over load only, at the slew that the session gives ``clk`` (none).
+- The SDC's derates are set aside while the model is made. The top derates cell and net delays but no
+  check, so the view's setup and hold values carry no derate at all.
+- There is no option for tables over input slew.
+
+So the release 1.0 views were wrong in three ways. At the slow corner the input checks lack the 5% on
+the partition's data path and clock latency, about 0.10 ns on ``up_ready`` (setup -0.231 ns without
+derates, -0.132 ns with them, at the same slew). The input slew of ``sg13g2_buf_4`` is 0.03 ns, while the
+top delivers up to 1.1 ns (``up_ready`` from ``u_event_merger.up_ready[0]``). The clock pins of the four
+copies see 0.096 to 0.237 ns of slew in the top instead of none.
+
+Fix
+~~~
+
+The routed view session now reads the flow SDC with ``set_driving_cell`` turned off and sets every slew
+with ``set_input_transition``:
+
+- Clock to output. ``write_timing_model`` runs once for each clock slew (0, 0.05, 0.1, 0.2 and 0.4 ns),
+  and each arc becomes a table over clock slew and load.
+- Input checks. Each input gets ``set_input_delay 0`` against ``clk``, and the worst path from each edge
+  gives the setup margin (data arrival less capture latency plus the register's setup time) and the hold
+  margin (the reverse), with the derates in. This is done at six data slews (0.02 to 1.6 ns) and the five
+  clock slews, and written as tables over ``constrained_pin_transition`` and ``related_pin_transition``.
+- The clock-tree arcs stay as written at zero clock slew, so the top's tree is balanced to the same
+  insertion delay as before. The placement views are unchanged.
+
+The top looks up its own slews in the tables, so the views hold for whatever tree and drivers a rebuilt
+top has, and neither a slew budget at the partition pins nor a change to ``upa_core.flow.sdc`` is needed.
+Beyond the tables' range (0.4 ns of clock slew, 1.6 ns of data slew) the timer extrapolates. A routed
+corner now takes about 4 minutes instead of 4 seconds (30 timing updates, each with a path search from
+every input edge).
+
+Check
+~~~~~
+
+``scripts/boundary_paths.tcl`` (``make check-boundary-paths``) times the top in the functional mode at the
+slow and fast corners twice: with the views, as sign-off does (the partition as a Liberty cell), and flat
+with both netlists, as ``flat_timing.tcl`` does. For every pin of every copy it takes the worst
+register-to-register slack through the pin, for setup and for hold. Port paths (``trx_*`` to ``dsi*``) and
+paths from one copy to another are left out. The check fails if the view's slack exceeds the flat slack by
+more than 0.03 ns on any pin, or if a pin with a flat path has none with the views. Its report
+(``checks/boundary_paths/boundary_paths.rpt``) lists the ten worst pins of each group in each timing. The
+bad case is the release 1.0 slow and fast views in ``tests/cases/check_boundary_paths_release``
+(``make check-case-boundary_paths_release``).
+
+The tolerance is 0.03 ns. What remains after the fix comes from splitting the clock net at the pin. The
+top sees the partition's ``clk`` as a lumped 0.134 pF where flat timing sees the wire behind it, so the
+top's clock buffer is about 0.01 ns slower with the views, and the view session drives the pin with an
+ideal ramp, which adds about another 0.01 ns. Both make the partition's clock late with the views, so
+partition-to-top hold and top-to-partition setup are optimistic by up to 0.027 and 0.017 ns at the slow
+corner.
+
+Results
+~~~~~~~
+
+We wrote new views from the release partition (``6_final.odb`` and ``6_final_*.spef``) into a build folder
+of our own, at the slow, typical and fast corners. The old script, run the same way, wrote views identical
+to the release's. Both sets were timed against the release top (sign-off runs ``dsi_bus`` and
+``upa_core``), whose netlist and SPEF do not depend on the views. View slack less flat slack over every
+boundary pin, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, check, corner
+     - Release views
+     - New views
+   * - partition to top, setup, slow
+     - +0.026 to +0.119
+     - -0.030 to +0.006
+   * - partition to top, setup, fast
+     - +0.010 to +0.056
+     - -0.012 to +0.005
+   * - partition to top, hold, slow
+     - -0.107 to -0.026
+     - -0.005 to +0.027
+   * - partition to top, hold, fast
+     - -0.050 to -0.009
+     - -0.004 to +0.010
+   * - top to partition, setup, slow
+     - +0.080 to +0.407
+     - -0.004 to +0.017
+   * - top to partition, setup, fast
+     - +0.022 to +0.123
+     - -0.006 to +0.009
+   * - top to partition, hold, slow
+     - -0.188 to +0.175
+     - -0.018 to +0.004
+   * - top to partition, hold, fast
+     - -0.026 to +0.083
+     - -0.009 to +0.005
+
+::
+
+    new views: PASS boundary_paths (tolerance 0.030 ns): worst view less flat out setup slow +0.006, out hold
+               slow +0.027, in setup slow +0.017, in hold slow +0.004, out setup fast +0.005, out hold fast
+               +0.010, in setup fast +0.009, in hold fast +0.005 ns
+    case:      ok   boundary_paths_release: FAIL boundary_paths (views optimistic by more than 0.030 ns):
+               setup slow u_bus0/dn_ready +0.116 ns; setup slow u_bus0/up_valid +0.116 ns; ... and 1170 more
+
+The ten worst boundary pins of each group by flat slack follow, with the slack through each pin (ns) and,
+in parentheses, the view's slack less the flat slack. The flat figures are the same before and after.
+
+Partition to top, setup, slow corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus3/up_data[35]``    6.160   6.245 (+0.085)   6.166 (+0.006)
+``u_bus3/up_data[16]``    6.348   6.430 (+0.082)   6.351 (+0.002)
+``u_bus3/up_data[20]``    6.414   6.487 (+0.072)   6.407 (-0.007)
+``u_bus3/up_data[48]``    6.416   6.499 (+0.083)   6.419 (+0.003)
+``u_bus3/up_data[26]``    6.428   6.512 (+0.084)   6.433 (+0.005)
+``u_bus3/up_data[2]``     6.438   6.519 (+0.081)   6.439 (+0.001)
+``u_bus3/up_data[47]``    6.447   6.531 (+0.084)   6.452 (+0.005)
+``u_bus3/up_data[7]``     6.450   6.531 (+0.081)   6.452 (+0.002)
+``u_bus0/up_data[16]``    6.465   6.584 (+0.119)   6.471 (+0.006)
+``u_bus3/up_data[21]``    6.471   6.539 (+0.068)   6.460 (-0.011)
+========================  ======  ===============  ===============
+
+Partition to top, setup, fast corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus3/up_data[35]``    7.617   7.656 (+0.039)   7.620 (+0.003)
+``u_bus3/up_data[16]``    7.642   7.679 (+0.038)   7.643 (+0.002)
+``u_bus3/up_data[20]``    7.662   7.697 (+0.035)   7.661 (-0.001)
+``u_bus3/up_data[2]``     7.668   7.705 (+0.038)   7.669 (+0.002)
+``u_bus3/up_data[7]``     7.671   7.709 (+0.038)   7.673 (+0.002)
+``u_bus3/up_data[21]``    7.674   7.708 (+0.034)   7.672 (-0.002)
+``u_bus0/up_data[56]``    7.676   7.730 (+0.054)   7.679 (+0.003)
+``u_bus0/up_data[32]``    7.678   7.728 (+0.050)   7.677 (-0.001)
+``u_bus3/up_data[13]``    7.685   7.723 (+0.038)   7.686 (+0.002)
+``u_bus3/up_data[18]``    7.685   7.723 (+0.038)   7.687 (+0.002)
+========================  ======  ===============  ===============
+
+Partition to top, hold, slow corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus2/up_data[32]``    0.376   0.331 (-0.045)   0.394 (+0.018)
+``u_bus2/up_data[37]``    0.389   0.339 (-0.049)   0.403 (+0.014)
+``u_bus2/up_data[36]``    0.395   0.346 (-0.049)   0.410 (+0.014)
+``u_bus1/up_data[26]``    0.397   0.357 (-0.040)   0.407 (+0.010)
+``u_bus1/up_data[9]``     0.408   0.369 (-0.040)   0.419 (+0.011)
+``u_bus1/up_data[27]``    0.411   0.371 (-0.040)   0.421 (+0.010)
+``u_bus1/up_data[10]``    0.415   0.390 (-0.026)   0.440 (+0.025)
+``u_bus0/up_data[38]``    0.417   0.313 (-0.104)   0.415 (-0.002)
+``u_bus2/up_data[61]``    0.418   0.365 (-0.053)   0.428 (+0.010)
+``u_bus2/up_data[27]``    0.425   0.372 (-0.053)   0.435 (+0.010)
+========================  ======  ===============  ===============
+
+Partition to top, hold, fast corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus1/up_data[26]``    0.070   0.055 (-0.015)   0.072 (+0.002)
+``u_bus1/up_data[27]``    0.072   0.057 (-0.015)   0.074 (+0.002)
+``u_bus2/up_data[32]``    0.073   0.060 (-0.013)   0.080 (+0.007)
+``u_bus1/up_data[9]``     0.073   0.058 (-0.015)   0.075 (+0.002)
+``u_bus1/up_data[10]``    0.074   0.063 (-0.011)   0.080 (+0.005)
+``u_bus1/up_data[15]``    0.077   0.062 (-0.015)   0.079 (+0.002)
+``u_bus1/up_data[37]``    0.081   0.067 (-0.014)   0.084 (+0.003)
+``u_bus2/up_data[36]``    0.081   0.067 (-0.014)   0.087 (+0.006)
+``u_bus2/up_data[37]``    0.082   0.068 (-0.013)   0.088 (+0.006)
+``u_bus1/up_data[7]``     0.082   0.067 (-0.015)   0.084 (+0.002)
+========================  ======  ===============  ===============
+
+Top to partition, setup, slow corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus2/rst_n``          1.566   1.911 (+0.346)   1.568 (+0.002)
+``u_bus0/rst_n``          2.544   2.746 (+0.203)   2.539 (-0.004)
+``u_bus3/rst_n``          2.689   2.874 (+0.185)   2.689 (-0.000)
+``u_bus1/rst_n``          3.137   3.337 (+0.200)   3.141 (+0.004)
+``u_bus0/dn_data[61]``    4.621   5.028 (+0.407)   4.625 (+0.003)
+``u_bus0/dn_data[2]``     4.801   5.170 (+0.370)   4.808 (+0.008)
+``u_bus3/up_ready``       4.869   5.236 (+0.367)   4.872 (+0.003)
+``u_bus0/dn_data[1]``     5.053   5.398 (+0.345)   5.055 (+0.002)
+``u_bus0/dn_data[30]``    5.095   5.411 (+0.316)   5.092 (-0.003)
+``u_bus0/dn_data[0]``     5.107   5.446 (+0.339)   5.112 (+0.005)
+========================  ======  ===============  ===============
+
+Top to partition, setup, fast corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus2/rst_n``          5.920   6.043 (+0.123)   5.918 (-0.002)
+``u_bus0/rst_n``          6.220   6.288 (+0.068)   6.218 (-0.002)
+``u_bus3/rst_n``          6.272   6.337 (+0.066)   6.267 (-0.004)
+``u_bus1/rst_n``          6.416   6.488 (+0.072)   6.409 (-0.006)
+``u_bus0/dn_data[61]``    7.015   7.127 (+0.112)   7.013 (-0.002)
+``u_bus3/up_ready``       7.090   7.199 (+0.109)   7.093 (+0.002)
+``u_bus0/dn_data[2]``     7.102   7.203 (+0.101)   7.101 (-0.001)
+``u_bus0/dn_data[1]``     7.176   7.272 (+0.096)   7.176 (+0.001)
+``u_bus0/dn_data[0]``     7.180   7.274 (+0.094)   7.180 (+0.000)
+``u_bus0/dn_data[30]``    7.188   7.278 (+0.090)   7.190 (+0.002)
+========================  ======  ===============  ===============
+
+Top to partition, hold, slow corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus1/dn_data[62]``    1.261   1.359 (+0.097)   1.247 (-0.014)
+``u_bus1/dn_data[60]``    1.316   1.437 (+0.121)   1.303 (-0.013)
+``u_bus1/dn_data[17]``    1.350   1.433 (+0.082)   1.337 (-0.014)
+``u_bus1/dn_data[20]``    1.366   1.448 (+0.082)   1.351 (-0.015)
+``u_bus1/dn_data[28]``    1.368   1.457 (+0.090)   1.353 (-0.015)
+``u_bus1/dn_data[23]``    1.379   1.464 (+0.085)   1.365 (-0.014)
+``u_bus1/dn_data[41]``    1.381   1.453 (+0.073)   1.368 (-0.013)
+``u_bus1/dn_data[27]``    1.386   1.470 (+0.084)   1.371 (-0.015)
+``u_bus1/dn_data[7]``     1.395   1.495 (+0.100)   1.381 (-0.014)
+``u_bus2/dn_data[60]``    1.401   1.531 (+0.129)   1.389 (-0.012)
+========================  ======  ===============  ===============
+
+Top to partition, hold, fast corner:
+
+========================  ======  ===============  ===============
+Pin                       Flat    Release views    New views
+========================  ======  ===============  ===============
+``u_bus1/dn_data[62]``    0.496   0.544 (+0.048)   0.493 (-0.003)
+``u_bus1/dn_data[60]``    0.517   0.570 (+0.053)   0.515 (-0.002)
+``u_bus1/dn_data[17]``    0.518   0.561 (+0.043)   0.515 (-0.003)
+``u_bus1/dn_data[28]``    0.522   0.568 (+0.046)   0.519 (-0.002)
+``u_bus2/dn_data[60]``    0.528   0.579 (+0.051)   0.522 (-0.006)
+``u_bus1/dn_data[23]``    0.529   0.573 (+0.044)   0.526 (-0.003)
+``u_bus1/dn_data[41]``    0.529   0.569 (+0.040)   0.527 (-0.003)
+``u_bus2/dn_data[28]``    0.529   0.577 (+0.048)   0.523 (-0.006)
+``u_bus1/dn_data[20]``    0.532   0.575 (+0.042)   0.530 (-0.003)
+``u_bus1/dn_data[27]``    0.534   0.578 (+0.043)   0.532 (-0.002)
+========================  ======  ===============  ===============
+
+Not checked
+~~~~~~~~~~~
+
+- The top was not rebuilt on the new views. The figures above are the release top timed against them. A
+  rebuilt top will have other clock buffers and slews at the partition pins, which the tables cover, and
+  its tree is balanced to the same clock-tree arcs as before.
+- The shift mode and the typical corner. The typical view was written but not compared.
+- ``test_mode`` and ``scan_en`` are constant in the functional mode, so no boundary path compares their
+  checks. Their tables come from the same worst-path margin under the SDC's 40 ns ``set_max_delay``,
+  where ``write_timing_model`` took the largest margin over all endpoints (``scan_en`` setup was 3.97 ns
+  in the release view, 2.61 ns by the worst path at the same slews, without derates).
+- Port paths through the partition pins and the scan paths between copies.
+- The other checks of sign-off with the new views. Its ``timing`` group alone was run on the release top
+  with them (``signoff run signoff/upa_core.toml --only timing``). Every check of the group passed, with
+  the same worst slack as the release run (setup 0.477 ns, hold 0.046 ns), which lies inside the top.

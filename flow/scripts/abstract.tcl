@@ -128,29 +128,20 @@ if {![info exists ::env(VIEW_CORNER)]} {
 set corner $::env(VIEW_CORNER)
 read_views 0
 set ::timing_view 1
-if {$view_stage eq "place"} {
-  read_sdc $flow_sdc
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  # The port delays stay on the clock alone, since the model replaces them and an input delay with a
-  # reference pin can't be replaced.
-  read_sdc $flow_sdc
-  set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
-  read_spef $level_dir/6_final_$corner.spef
-}
 set lib $view_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner $lib
 
-# This timer writes clock-tree arcs even for an ideal clock, and the top then takes their delay off arcs
-# that never held it. The placement view has none, so both levels see the same ideal clock.
-if {$view_stage eq "place"} {
-  set text [read_text $lib]
-  set kept {}
+# The timing groups of a Liberty text as {start end pin body}, with the pin that each belongs to.
+proc timing_groups {text} {
+  set pins [regexp -all -indices -inline {pin\("([^"]+)"\)} $text]
+  set pin ""
+  set groups {}
   set position 0
   while {[regexp -start $position -indices {timing\s*\(\s*\)\s*\{} $text group]} {
     set start [lindex $group 0]
+    while {[llength $pins] > 0 && [lindex $pins 0 0] < $start} {
+      set pin [string range $text {*}[lindex $pins 1]]
+      set pins [lrange $pins 2 end]
+    }
     set depth 0
     for {set index [lindex $group 1]} {$index < [string length $text]} {incr index} {
       set character [string index $text $index]
@@ -163,13 +154,182 @@ if {$view_stage eq "place"} {
         }
       }
     }
-    set body [string range $text $start $index]
-    append kept [string range $text $position [expr {$start - 1}]]
-    if {![regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $body]} {
-      append kept $body
-    }
+    lappend groups [list $start $index $pin [string range $text $start $index]]
     set position [expr {$index + 1}]
   }
-  append kept [string range $text $position end]
-  write_text $lib $kept
+  return $groups
 }
+
+# The groups are replaced from the last, so that each start still holds.
+proc replace_groups {text replacements} {
+  foreach replacement [lreverse $replacements] {
+    lassign $replacement start end body
+    set text [string replace $text $start $end $body]
+  }
+  return $text
+}
+
+# PLACEMENT VIEW
+# This timer writes clock-tree arcs even for an ideal clock, and the top then takes their delay off arcs
+# that never held it. The placement view has none, so both levels see the same ideal clock.
+if {$view_stage eq "place"} {
+  read_sdc $flow_sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$corner $lib
+  set text [read_text $lib]
+  set removed {}
+  foreach group [timing_groups $text] {
+    lassign $group start end pin body
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $body]} {
+      lappend removed [list $start $end ""]
+    }
+  }
+  write_text $lib [replace_groups $text $removed]
+  exit
+}
+
+# ROUTED VIEW
+# write_timing_model gives scalar checks at the slews of this session, and leaves out the derates. The top
+# delivers other slews (up to 1.1 ns on up_ready), so the checks are written as tables over the data and
+# clock slews at the pins, with the derates in. A driving cell would override set_input_transition, so the
+# SDC is read without them. The port delays stay on the clock alone, since the model replaces them and an
+# input delay with a reference pin can't be replaced.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $flow_sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+read_spef $level_dir/6_final_$corner.spef
+
+set clock_port [get_ports clk]
+set data_inputs [all_inputs -no_clocks]
+set clock_slews {0.0 0.05 0.1 0.2 0.4}   ;# ns at the clk pin
+set data_slews {0.02 0.1 0.25 0.5 1.0 1.6}   ;# ns at each data input
+
+# CLOCK TO OUTPUT
+# One model for each clock slew. The first, with no slew at the pin, keeps the clock-tree arcs that the
+# top's tree is balanced to, as before.
+set models {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  write_timing_model -library_name ${design}_$corner $lib
+  lappend models [read_text $lib]
+}
+set output_loads [dict create]
+set output_rows [dict create]
+foreach model $models {
+  foreach group [timing_groups $model] {
+    lassign $group start end pin body
+    if {![regexp {timing_type\s*:\s*rising_edge\s*;} $body]} {
+      continue
+    }
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+      set pattern [format {%s\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $table]
+      if {![regexp $pattern $body -> loads values]} {
+        error "no $table table on $pin"
+      }
+      dict set output_loads [list $pin $table] $loads
+      dict lappend output_rows [list $pin $table] "\"$values\""
+    }
+  }
+}
+
+# INPUT CHECKS
+# Each input starts at the clock edge, so the worst path's data delay less its capture latency, plus the
+# register's own check, is the setup margin, and the reverse is the hold margin.
+set_input_delay 0 -clock clk $data_inputs
+set margins [dict create]
+foreach data_slew $data_slews {
+  set_input_transition $data_slew $data_inputs
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach port $data_inputs {
+      foreach edge {rise fall} {
+        foreach {side check} {max setup min hold} {
+          set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1]
+          if {[llength $ends] == 0} {
+            continue
+          }
+          set end [lindex $ends 0]
+          set data [$end data_arrival_time]
+          set latency [$end target_clk_delay]
+          set margin [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+          dict lappend margins [list [get_full_name $port] $check $edge] [format %.5f [expr {$margin * 1e9}]]
+        }
+      }
+    }
+  }
+}
+
+# LIBERTY TEXT
+# The first model is rewritten: its clock-to-output and check groups take the tables above.
+set text [lindex $models 0]
+set clock_index [join [lmap slew $clock_slews {format %.4f $slew}] ", "]
+set data_index [join [lmap slew $data_slews {format %.4f $slew}] ", "]
+set templates "  lu_table_template(clock_slew_load) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+  \}
+  lu_table_template(data_slew_clock_slew) \{
+    variable_1 : constrained_pin_transition;
+    variable_2 : related_pin_transition;
+    index_1(\"$data_index\");
+    index_2(\"$clock_index\");
+  \}
+"
+set replacements {}
+foreach group [timing_groups $text] {
+  lassign $group start end pin body
+  if {[regexp {timing_type\s*:\s*rising_edge\s*;} $body]} {
+    set tables ""
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+      set rows [dict get $output_rows [list $pin $table]]
+      if {[llength $rows] != [llength $clock_slews]} {
+        error "$pin $table has [llength $rows] clock slews"
+      }
+      append tables "        $table\(clock_slew_load) \{
+          index_1(\"$clock_index\");
+          index_2(\"[dict get $output_loads [list $pin $table]]\");
+          values([join $rows {, }]);
+        \}
+"
+    }
+    lappend replacements [list $start $end "timing() \{
+        related_pin : \"clk\";
+        timing_type : rising_edge;
+$tables      \}"]
+  } elseif {[regexp {timing_type\s*:\s*(setup|hold)_rising\s*;} $body -> check]} {
+    set tables ""
+    foreach edge {rise fall} {
+      if {![regexp "${edge}_constraint" $body]} {
+        continue
+      }
+      set key [list $pin $check $edge]
+      if {![dict exists $margins $key] || [llength [dict get $margins $key]] != [llength $data_slews] * [llength $clock_slews]} {
+        error "no $check margins for $edge on $pin"
+      }
+      set rows {}
+      set values [dict get $margins $key]
+      for {set row 0} {$row < [llength $data_slews]} {incr row} {
+        set first [expr {$row * [llength $clock_slews]}]
+        lappend rows "\"[join [lrange $values $first [expr {$first + [llength $clock_slews] - 1}]] {, }]\""
+      }
+      append tables "        ${edge}_constraint(data_slew_clock_slew) \{
+          values([join $rows {, }]);
+        \}
+"
+    }
+    lappend replacements [list $start $end "timing() \{
+        related_pin : \"clk\";
+        timing_type : ${check}_rising;
+$tables      \}"]
+  }
+}
+set text [replace_groups $text $replacements]
+if {![regexp -indices {\n\s*type\s*\(} $text position]} {
+  error "no type group in $lib"
+}
+write_text $lib [string replace $text [lindex $position 0] [lindex $position 0] "\n$templates"]
