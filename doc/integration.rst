@@ -289,8 +289,8 @@ the top's own registers. The port budgets count from the mean of it.
 
 The partitions' registers are balanced to the top's tree through their own views and are not in these
 counts. The Liberty model gives the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk``. Its minimum (0.99 ns at slow) lies below every register's arrival, so it comes from a memory or
-partition clock pin, which the counts above leave out.
+``clk``, derated. Its minimum (0.79 ns at slow) lies below every register's arrival, so it comes from a
+memory or partition clock pin, which the counts above leave out.
 
 Resets
 ------
@@ -391,8 +391,9 @@ final stage and the partition's views. None of them is committed. ``HANDOFF_DEPS
      - written from the routed database by ``scripts/handoff.tcl``: outline, pins, antenna areas,
        obstructions as above
    * - timing models
-     - ``upa_core_slow.lib``, ``upa_core_typ.lib``, ``upa_core_fast.lib``
-     - ``write_timing_model``, one corner per session, on the netlist with that corner's parasitics
+     - ``upa_core_<corner>.lib`` (late) and ``upa_core_<corner>_early.lib`` (early)
+     - ``write_timing_model``, one corner per session, on the netlist with that corner's parasitics, with
+       the derated figures of the same session written into its arcs
    * - model constraints
      - ``upa_core_model.sdc``
      - the flow constraints without their driving cells, which the models were written from
@@ -420,8 +421,35 @@ final stage and the partition's views. None of them is committed. ``HANDOFF_DEPS
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each model is
 written from the flow constraints without their driving cells, because the model would count a driving
-cell's delay into every arc. Port delays, loads and derates are set aside while it is written, so the
-model holds no derate and the chip applies its own.
+cell's delay into every arc.
+
+``write_timing_model`` sets the port delays, loads and derates of the session aside while it runs, so on
+its own it gives arcs without derate and only the late clock-to-output. The hand-off therefore measures,
+in the same session and with the constraints' 5% derates in place, the figures that the block's own
+sign-off uses, and writes them into the tool's arcs:
+
+- setup with late data and early capture clock, hold with early data and late capture clock, for each
+  port, capture edge and data transition;
+- the latest clock-to-output and input-to-output delay into the late model, and the earliest into the
+  early model. Each table keeps the tool's load dependence around the block's own figure, scaled by 1.05
+  (late) or 0.95 (early);
+- ``min_clock_tree_path`` scaled by 0.95 and ``max_clock_tree_path`` by 1.05.
+
+The two models of a corner carry the same pins and arcs, and only the delay values differ. The chip reads
+both for each corner, the late one with ``read_liberty -max`` and the early one with ``read_liberty
+-min``. A single file with the early arcs beside the late ones was tried first, and OpenSTA timed the
+early figures with the late arcs, so the early arcs have a file of their own. The hand-off stops if its
+own setup and hold without derate differ from the tool's by more than 1 ps, so that both are known to
+measure the same thing.
+
+Since the derate is already in the arcs, the chip must lift its own cell derate from the block's instance
+(``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0``, as the integration trial does), or it
+counts the 5% twice on the clock-to-output arcs. The setup and hold arcs are not touched by a derate
+without ``-cell_check``.
+
+``rst_n`` to ``spi_miso`` is the one arc without an early figure, because the constraints give ``rst_n``
+no hold check. Its early arc keeps the late values, and the chip must not time hold from ``rst_n`` either
+(Port budgets).
 
 The SDC files keep the sign-off helper's ``at_mean_arrival``, which finds the register nearest the mean
 clock arrival. They serve timing of the netlist with its parasitics. With the Liberty model the chip
@@ -433,19 +461,81 @@ Checks of the views
 
 ``make check-views`` runs two checks:
 
-- The Liberty model against the block's own timing, at each corner: OpenSTA on the netlist with its
-  parasitics computes every port's setup and hold (arrival less capture latency plus the check) and the
-  late clock-to-output, and the model placed alone in a wrapper gives the same figures. They must agree
-  within 0.010 ns. All 164 figures agreed to 0.000 ns at every corner.
+- The Liberty models against the block's own derated timing, at each corner. OpenSTA on the netlist with
+  its parasitics and the model constraints, 5% derates included, computes every figure that the models
+  carry: setup and hold of each input (arrival less capture latency plus the check, and the reverse),
+  the late and early clock-to-output of each output, and the late and early delay of each input-to-output
+  path, for each clock edge and transition. The two models placed alone in a wrapper give the same
+  figures. A model figure is optimistic where its setup or hold is smaller, its late delay earlier or its
+  early delay later than the block's. The check fails where a figure is optimistic by more than 0.005 ns,
+  pessimistic by more than 0.020 ns, or present on one side only. The early ``rst_n`` to ``spi_miso``
+  figure, which the block does not time, is listed without a verdict.
 - The LEF against the GDS: every signal pin's name, layer and rectangle equals the labelled pin shape in
   the GDS, every supply pin shape lies on drawn TopMetal1 and covers the GDS's supply pin shapes, and all
   drawn Metal5 and TopMetal1 lies under the LEF's obstructions and pins, so the reserved-track openings
   are free in the layout. 91 signal pins and 300 supply pin shapes matched, with nothing drawn in the
   openings.
 
-Each check fails on its cases: a model written with the flow's driving cells (all 164 figures off by
-0.15 to 0.18 ns), a LEF with one pin moved 1.92 um, and a LEF with one Metal5 obstruction left out (36
-drawn shapes uncovered).
+The models of release 1.0 and the present ones, both against the release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figures
+     - Release 1.0 models, optimism (ns)
+     - Present models, worst optimism (ns)
+     - Present models, worst pessimism (ns)
+   * - slow
+     - 379
+     - 0.048 to 0.358, every figure
+     - 0.000
+     - 0.000
+   * - typical
+     - 379
+     - 0.030 to 0.212, every figure
+     - 0.000
+     - 0.000
+   * - fast
+     - 379
+     - 0.021 to 0.128, every figure
+     - 0.000
+     - 0.000
+
+The worst figures of release 1.0 at slow were setup (0.358 ns on ``scan_en``), the early input-to-output
+delay (0.281 ns, ``test_mode`` to ``spi_miso``), hold (0.266 ns on ``test_mode``) and the clock-to-output,
+late and early alike (0.245 ns on ``scan_out[2]``). Some figures of the present models at slow, with
+the block's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow)
+     - Release 1.0 model (ns)
+     - Present model and block (ns)
+   * - ``dsi0_rx_strobe`` setup, rising data
+     - -0.133
+     - -0.072
+   * - ``dsi0_rx_strobe`` hold, falling data
+     - 0.321
+     - 0.381
+   * - ``dsi0_rx_enable`` clock-to-output, rising, late
+     - 3.285
+     - 3.449
+   * - ``dsi0_rx_enable`` clock-to-output, rising, early
+     - 3.285
+     - 3.120
+   * - ``spi_miso`` clock-to-output from the falling ``spi_sck``, falling, late
+     - 2.290
+     - 2.404
+   * - ``spi_miso`` clock-to-output from the falling ``spi_sck``, falling, early
+     - 2.290
+     - 2.139
+
+Each check fails on its cases: a model written with the flow's driving cells, a model in the release 1.0
+form (written by ``scripts/handoff.tcl`` with ``MODEL_FORM=release-1.0``, checked without an early
+model), a LEF with one pin moved 1.92 um, and a LEF with one Metal5 obstruction left out (36 drawn shapes
+uncovered).
 
 Estimates
 ---------
@@ -456,14 +546,9 @@ These views rest on estimates or leave something out:
 - The partitions are timed at the top through their own extracted models, not their netlists.
 - The per-corner parasitics are one nominal extraction with the capacitance scaled by 1.12 (slow) and
   0.88 (fast).
-- The model holds no derate, and the chip's cell derate does not reach its setup and hold arcs. On the
-  top's post-route repaired layout before release 1.0, the block's own timing at slow with the functional
-  constraints gave 2.660 ns of setup on the transceiver ports and 3.211 ns on the sync ports, where the
-  trial on the same views read 2.800 and 3.448 ns with a chip buffer more in each path. The chip should keep about 0.3 ns of margin on the model's input checks at
-  slow, or derate them with ``set_timing_derate -cell_check``.
-- The model holds only the late clock-to-output. The early arrival is up to 0.58 ns earlier at slow
-  (``spi_miso``, 1.94 against 2.52 ns), and up to 0.07 ns on the transceiver outputs, so hold at chip inputs
-  fed by the block is optimistic by that much with the model. The view check lists the early arrivals.
+- The models carry the block's 5% derates, the same on every cell and net, as its sign-off applies them.
+- Away from the block's own load, a delay table is the tool's load dependence scaled by the derate. The
+  view check compares the figures at the block's own load only.
 - The abstract gives no partial metal areas for the antenna rules.
 - The GDS has no metal fill; the chip's fill covers the block.
 
@@ -515,9 +600,43 @@ On the views of release 1.0 (``make signoff`` from a clean checkout of cc7838f, 
      - 1.373 / 2.750 / 3.499
      - 0.962 / 0.513 / 0.267
 
-The tightest setup is ``spi_miso``, launched on the falling edge of ``spi_sck``. The transceiver and
-interrupt hold figures use the late clock-to-output (see Estimates). The chip's own cells in the trial
-have no supply rails, and the trial judges neither DRC nor LVS of the chip.
+The tightest setup is ``spi_miso``, launched on the falling edge of ``spi_sck``. Those models held no
+derate in their setup and hold arcs and only the late clock-to-output.
+
+With the present models of the same layout (``make integration-trial`` on the hand-off of the release
+build, the late and early model of each corner read, and the chip's cell derate lifted from the block),
+the straps, vias and routing were as above, and the worst slack at each corner was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
+   * - ``dsiB_``
+     - 3.1 ns
+     - 2.076 / 3.419 / 4.154
+     - 0.244 / 0.123 / 0.054
+   * - ``sync_start``, ``sync_stop``
+     - 3.9 ns
+     - 3.144 / 3.676 / 3.983
+     - 0.830 / 0.489 / 0.301
+   * - ``host_irq``
+     - 3.9 ns
+     - 3.545 / 3.920 / 4.122
+     - 0.564 / 0.326 / 0.199
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 45 ns
+     - 1.373 / 2.750 / 3.499
+     - 0.868 / 0.457 / 0.230
+
+The input checks lost what the derate adds to them (at slow 0.089 ns of setup on the transceiver ports,
+0.166 ns of setup and 0.163 ns of hold on the sync ports, 0.094 ns of hold on the SPI inputs). The output
+figures did not move, because the chip's 5% derate on the old
+late arc gave the same figures as the block's derate in the new arcs, and each transceiver and interrupt
+output has a single path, so its early and late arrivals agree within 1 ps without derate. The chip's own
+cells in the trial have no supply rails, and the trial judges neither DRC nor LVS of the chip.
 
 Open items
 ----------
@@ -525,7 +644,5 @@ Open items
 The open items of the design are listed with their figures in the README's status table and in the
 sign-off configuration's pending list. Those that concern the chip:
 
-- The Liberty model has no OCV derate in its setup and hold arcs (about 0.25 ns optimistic at the slow
-  corner), and gives only the late clock-to-output. Keep the margins stated above.
 - The abstract carries antenna gate and diffusion areas but no partial metal areas.
 - The rule report goes over with its verdict. Its clock-trunk rule is open until the README says otherwise.

@@ -32,12 +32,19 @@ proc rect_line {box} {
   return "        RECT [um $x1] [um $y1] [um $x2] [um $y2] ;"
 }
 
-# TIMING MODEL
-# One corner per session, from the flow constraints less their driving cells: the model keeps the input
-# drive in every arc, whereas port delays, loads and derates are set aside while it is written.
+# TIMING MODELS
+# One corner per session, from the flow constraints less their driving cells: the models keep the input
+# drive in every arc. write_timing_model sets the port delays, loads and derates aside while it runs, so
+# its arcs hold the block's timing without derate and only the late clock-to-output. The derated figures
+# are measured afterwards in the same session and written into its arcs, as a late model and an early one.
+# MODEL_FORM=release-1.0 keeps the tool's model as it stands.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   set model_lib [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$handoff_dir/${design}_$corner.lib"}]
+  set model_form [expr {[info exists ::env(MODEL_FORM)] ? $::env(MODEL_FORM) : "derated"}]
+  if {$model_form ni {derated release-1.0}} {
+    error "MODEL_FORM $model_form is neither derated nor release-1.0"
+  }
   if {[info exists ::env(MODEL_SDC)]} {
     set model_sdc $::env(MODEL_SDC)
   } else {
@@ -57,12 +64,49 @@ if {[info exists ::env(VIEW_CORNER)]} {
     write_text $model_sdc [join $kept \n]
   }
 
+  # Port delays and loads stay out of the session, because the figures below are taken from the ports
+  # themselves. The tool would set them aside anyway. Project files that the constraints source are written
+  # in first, so that their port delays go as well.
+  proc sdc_lines {path} {
+    set lines {}
+    foreach line [split [read_text $path] \n] {
+      if {[regexp {^\s*source\s+([^/\s]\S*)\s*$} $line -> sourced] && [file exists $sourced]} {
+        lappend lines {*}[sdc_lines $sourced]
+      } else {
+        lappend lines $line
+      }
+    }
+    return $lines
+  }
+
+  set kept {}
+  set derates [dict create]
+  foreach line [sdc_lines $model_sdc] {
+    if {[regexp {^\s*(set_input_delay|set_output_delay|set_load)\s} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} $line -> side factor type]} {
+      dict set derates $side $type $factor
+    }
+    lappend kept $line
+  }
+  foreach side {early late} {
+    if {![dict exists $derates $side cell_delay] || ![dict exists $derates $side net_delay]
+        || [dict get $derates $side cell_delay] != [dict get $derates $side net_delay]} {
+      error "$model_sdc must give one $side derate for both cell and net delays"
+    }
+    set model_derate($side) [dict get $derates $side cell_delay]
+  }
+  set session_sdc [file rootname $model_lib]_session.sdc
+  write_text $session_sdc [join $kept \n]
+
   read_views 0
-  read_sdc $model_sdc
+  read_sdc $session_sdc
+  file delete $session_sdc
   set_propagated_clock [all_clocks]
   read_spef $level_dir/6_final_$corner.spef
-  write_timing_model -library_name ${design}_$corner $model_lib
-  puts "handoff: wrote $model_lib from $level_dir/6_final_$corner.spef"
+  set raw_lib [file rootname $model_lib]_raw.lib
+  write_timing_model -library_name ${design}_$corner $raw_lib
 
   # Insertion delay of each clock at this level's registers, whose mean the port budgets count from.
   set channel [open [file rootname $model_lib]_clocks.txt w]
@@ -80,6 +124,256 @@ if {[info exists ::env(VIEW_CORNER)]} {
       [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]]
   }
   close $channel
+
+  if {$model_form eq "release-1.0"} {
+    file rename -force $raw_lib $model_lib
+    puts "handoff: wrote $model_lib from $level_dir/6_final_$corner.spef in the release 1.0 form, without derate or early arcs"
+    exit
+  }
+
+  # DERATED FIGURES
+  # Inputs: the worst setup and hold over the registers that a port reaches, for each capture clock edge and
+  # data transition, as write_timing_model defines them but with the derates in place. Outputs: the latest
+  # and earliest arrival after each launching clock edge, and after an input for the combinational arcs.
+  proc keep_worst {figures_name key value larger} {
+    upvar $figures_name figures
+    if {![dict exists $figures $key] || ($larger ? $value > [dict get $figures $key] : $value < [dict get $figures $key])} {
+      dict set figures $key $value
+    }
+  }
+
+  proc output_figures {figures_name {input ""}} {
+    upvar $figures_name figures
+    foreach port [get_ports *] {
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach transition {rise fall} {
+        foreach {side figure} {max late min early} {
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {$input ne ""} {
+              if {[regexp "\[v^\]$side model_through \\^" [$path tag]]} {
+                keep_worst figures [list $name ${figure}_through $input - $transition] \
+                  [sta::time_sta_ui [$path arrival]] [expr {$side eq "max"}]
+              }
+            } elseif {[regexp "\[v^\]$side (\\S+) (\[v^\]) clk_src" [$path tag] -> clock mark]} {
+              set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+              set value [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+              keep_worst figures [list $name $figure $clock $edge $transition] $value [expr {$side eq "max"}]
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+
+  # One virtual clock serves every input in turn, since a new clock would start the search afresh.
+  proc through_figures {figures_name inputs} {
+    upvar $figures_name figures
+    create_clock -name model_through -period 1000
+    foreach port $inputs {
+      set_input_delay 0 -clock model_through $port
+      sta::worst_slack_cmd max
+      output_figures figures [get_full_name $port]
+      unset_input_delay -clock model_through $port
+    }
+    delete_clock [get_clocks model_through]
+  }
+
+  proc input_figures {figures_name inputs clocks} {
+    upvar $figures_name figures
+    sta::worst_slack_cmd max
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach clock $clocks {
+        # Setup is timed from an input launched on the rising clock edge and hold from one launched on the
+        # capture edge itself, because a launch on the other edge moves the hold check by a whole period.
+        foreach launch {rise fall} {
+          set option [expr {$launch eq "fall" ? "-clock_fall" : ""}]
+          set launch_time [[sta::find_clock $clock] time $launch]
+          set_input_delay 0 -clock $clock {*}$option $port
+          foreach transition {rise fall} {
+            foreach {side check} {max setup min hold} {
+              if {$side eq "max" && $launch eq "fall"} {
+                continue
+              }
+              foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 8] {
+                set target [$path_end target_clk_edge]
+                if {$target eq "NULL" || [sta::get_name [$path_end target_clk]] ne $clock} {
+                  continue
+                }
+                set edge [expr {[$target transition] eq "^" ? "rise" : "fall"}]
+                if {$side eq "min" && $edge ne $launch} {
+                  continue
+                }
+                set arrival [expr {[$path_end data_arrival_time] - $launch_time}]
+                set latency [$path_end target_clk_delay]
+                set margin [$path_end margin]
+                set value [expr {$side eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
+                keep_worst figures [list $name $check $clock $edge $transition] [sta::time_sta_ui $value] 1
+              }
+            }
+          }
+          unset_input_delay -clock $clock {*}$option $port
+        }
+      }
+    }
+  }
+
+  set clocks {clk spi_sck}
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_full_name $port] ni $clocks} {
+      lappend inputs $port
+    }
+  }
+
+  set derated [dict create]
+  input_figures derated $inputs $clocks
+  sta::worst_slack_cmd max
+  output_figures derated
+  through_figures derated $inputs
+
+  # The same figures without derate place the load-dependent part of each table, and the setup and hold
+  # among them must equal the tool's own, which shows that both measure the same thing.
+  unset_timing_derate
+  set raw [dict create]
+  input_figures raw $inputs $clocks
+  sta::worst_slack_cmd max
+  output_figures raw
+  through_figures raw $inputs
+
+  # DERATED MODELS
+  # Setup and hold take the derated figure. The late model holds the late delay arcs and the early model,
+  # read with read_liberty -min beside it, the early ones. One model cannot carry both, because OpenSTA keeps
+  # a single arc where two have the same pins and timing type. Each table keeps its load dependence, scaled
+  # by the derate, around the figure at the block's own load, and the clock tree paths are scaled by the
+  # derates.
+  proc table_values {line} {
+    regexp {values\("([^"]*)"\)} $line -> text
+    return [lmap value [split $text ,] {string trim $value}]
+  }
+
+  proc table_line {line values} {
+    set text [join [lmap value $values {format %.5f $value}] ,]
+    return [regsub {values\("[^"]*"\)} $line "values(\"$text\")"]
+  }
+
+  proc figure {figures key} {
+    if {![dict exists $figures $key]} {
+      error "no figure for [join $key { }], which the raw model has an arc for"
+    }
+    return [dict get $figures $key]
+  }
+
+  proc rewrite_arc {lines pin side} {
+    global derated raw model_derate
+    set related ""
+    set type ""
+    foreach line $lines {
+      regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
+      regexp {timing_type\s*:\s*(\w+)} $line -> type
+    }
+    set scale [expr {$side eq "max" ? $model_derate(late) : $model_derate(early)}]
+    set result {}
+    set table ""
+    foreach line $lines {
+      if {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+      } elseif {[regexp {^\s*(rise_transition|fall_transition)\s*\(} $line]} {
+        set table ""
+      } elseif {$table ne "" && [regexp {^\s*values\(} $line]} {
+        set transition [expr {$table in {cell_rise rise_constraint} ? "rise" : "fall"}]
+        set values [table_values $line]
+        if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} {
+          set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+          set key [list $pin $check $related $edge $transition]
+          if {abs([figure $raw $key] - [lindex $values 0]) > 0.001} {
+            error [format "%s is %.5f ns without derate here and %.5f ns in the tool's model" [join $key { }] \
+              [figure $raw $key] [lindex $values 0]]
+          }
+          set line [table_line $line [list [figure $derated $key]]]
+        } elseif {[regexp {^(min|max)_clock_tree_path$} $type -> bound]} {
+          set line [table_line $line [lmap value $values {expr {$value * ($bound eq "max" ? $model_derate(late) : $model_derate(early))}}]]
+        } else {
+          set kind [expr {$side eq "max" ? "late" : "early"}]
+          if {$type eq "combinational"} {
+            set key [list $pin ${kind}_through $related - $transition]
+            set late_key [list $pin late_through $related - $transition]
+          } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]} {
+            set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+            set key [list $pin $kind $related $edge $transition]
+            set late_key [list $pin late $related $edge $transition]
+          } else {
+            error "pin $pin has a $type arc from $related, which the model does not derate"
+          }
+          if {$side eq "min" && ![dict exists $derated $key]} {
+            return {}
+          }
+          set target [figure $derated $key]
+          set raw_late [figure $raw $late_key]
+          set line [table_line $line [lmap value $values {expr {$target + ($value - $raw_late) * $scale}}]]
+        }
+        set table ""
+      }
+      lappend result $line
+    }
+    return $result
+  }
+
+  set early_lib [file rootname $model_lib]_early.lib
+  set pin ""
+  set depth 0
+  set arc {}
+  set late_lines {}
+  set early_lines {}
+  set untimed {}
+  foreach line [split [read_text $raw_lib] \n] {
+    if {$depth == 0 && [regexp {^\s*library\s*\(} $line]} {
+      lappend late_lines $line
+      lappend early_lines [regsub {\(\s*(\S+)\s*\)} $line {(\1_early)}]
+      continue
+    }
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set arc [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend arc $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        set late [rewrite_arc $arc $pin max]
+        set early [rewrite_arc $arc $pin min]
+        lappend late_lines {*}$late
+        if {[llength $early]} {
+          lappend early_lines {*}$early
+        } else {
+          lappend early_lines {*}$late
+          regexp {related_pin\s*:\s*"([^"]+)"} [join $arc \n] -> related
+          lappend untimed "$related to $pin"
+        }
+      }
+      continue
+    }
+    regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin
+    lappend late_lines $line
+    lappend early_lines $line
+  }
+  # An arc whose early paths the block's own constraints remove (a hold false path) keeps its late values in
+  # the early model.
+  foreach arc $untimed {
+    puts "handoff: the early arc from $arc keeps the late values, since the constraints give it no hold check"
+  }
+  write_text $model_lib [join $late_lines \n]
+  write_text $early_lib [join $early_lines \n]
+  file delete $raw_lib
+  puts "handoff: wrote $model_lib and $early_lib from $level_dir/6_final_$corner.spef with derates\
+    $model_derate(early) and $model_derate(late)"
   exit
 }
 

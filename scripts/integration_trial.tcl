@@ -31,9 +31,11 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $core_lef
 set corner_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 define_corners slow typ fast
+# The core's early model serves its early arrivals and hold checks, the late model the rest.
 foreach {corner suffix} $corner_suffixes {
   read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$suffix.lib
-  read_liberty -corner $corner $handoff_dir/${design}_$corner.lib
+  read_liberty -corner $corner -max $handoff_dir/${design}_$corner.lib
+  read_liberty -corner $corner -min $handoff_dir/${design}_${corner}_early.lib
 }
 
 # ABSTRACT
@@ -338,6 +340,10 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The core's models carry the block's own 5% derates in every arc, so the chip's cell derate is lifted from
+# the core instance to avoid counting it twice.
+set_timing_derate -early 1.0 -cell_delay [get_cells u_core]
+set_timing_derate -late 1.0 -cell_delay [get_cells u_core]
 set_load 0.01 [all_outputs]
 # spi_cs_n also enters the clk domain through the core's synchronizer, so that crossing keeps only the bound
 # that the core's own constraints give it: the SPI budget plus one clk period.
