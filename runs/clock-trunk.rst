@@ -160,3 +160,95 @@ the rise from the trial to the release is not put down to the second spacing. Th
 pin links between clock pins a little over 25 um apart, or pieces up to 27 um from their only pin. Three
 different attempts have missed the rule; it stays in signoff/pending. Not tried: routing the trunk nets on
 their own, ahead of the rest, with Metal4 as their lowest layer.
+
+Fourth attempt: trunks routed first, on their own
+-------------------------------------------------
+
+The detailed router's layer range applies to every net at once, and a guide is only a cost to it, so no
+setting of the main route keeps a trunk off Metal1 to Metal3. The flow now has a trunk stage between
+global and detailed routing (``flow/scripts/trunks.tcl``, ``6_1_trunks.odb``) that routes the clock nets
+above the leaves alone, with the trunk layers as the whole range:
+
+- Every other signal and clock net is made a special net and loses its guides for the run, so the router
+  leaves it alone. The router checks every guide against the layer range, and a held net's guides stopped
+  it (DRT-0218) until they were taken off and put back afterwards with their flags.
+- A pin below Metal4 is then reached by a via stack straight up (Via1 to Via3), with no planar wire on
+  Metal1 to Metal3.
+- The router keeps its view of the design from one run to the next within a session, so a second
+  ``detailed_route`` in the same session still saw the held nets as special. Each pass runs in a session
+  of its own.
+
+The first run on the release 1.0 partition left 158 violations that no iteration removed, all of them
+Metal4 shorts or spacing against a power strap: a via stack straight up from a clock pin under one of the
+Metal4 straps (2.2 um every 25.2 um) lands in the strap. Allowing Metal3 for all trunks removed them but
+left 13 pieces, most of them Metal3 jogs of 3 to 15 um under a strap between two Metal4 runs, with no pin.
+
+So the cause was fixed where it lies, in placement, and the rest is kept narrow:
+
+- The clock tree and global route stages now move every clock cell whose pin on a trunk net lies under a
+  Metal4 strap column (the strap widened by 0.6 um) to the nearest free place outside it, in its own row
+  first. A pin counts as free when 0.5 um of it, or all of it if narrower, lies outside the columns, so
+  wide pins such as ``sg13g2_buf_16`` outputs keep their place. The spacing moves of the third attempt
+  no longer land in a column.
+- The trunk stage routes on Metal4 and Metal5 alone for eight iterations ("stack" pass), then routes
+  again, in a new session, only the trunk nets named in that pass's violations, with Metal3 added for a
+  jog out from under a strap ("access" pass).
+- The main route keeps the trunks. Its search and repair still rips up a few of them beside changed
+  nets, and routes them again on the lower layers. After the route stage, a third session finds every
+  trunk net with a piece below Metal4 longer than 2 um and routes just those again with Metal3 to Metal5
+  ("repair" pass).
+- The antenna repair at the route stage now puts back the cells that ``repair_antennas`` shifts beside
+  its diodes, as the global route stage already did, so no clock cell moves after the trunks are routed.
+
+The rule report is unchanged.
+
+Partition, from the release 1.0 ``4_place.odb`` through the clock tree, global route, trunk and route
+stages (8 threads, route 7), rule report on each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dsi_bus``
+     - Release 1.0
+     - Trunk stage
+     - Route, before the repair pass
+     - Route, after the repair pass
+   * - clock-trunk misses
+     - 21
+     - 0
+     - 3
+     - 0
+   * - trunk wire below Metal4
+     - 1,698 um of 50,836 um
+     - 29 um of 50,817 um
+     - 116 um of 50,819 um
+     - 41 um of 50,814 um
+   * - farthest pin access piece
+     - 9.63 um
+     - 3.21 um
+     - 3.21 um
+     - 3.83 um
+
+::
+
+  clock cells moved out of strap columns: 101, 10 without a free place, 12 left under a strap   (clock tree)
+  clock cells moved out of strap columns: 42, 11 without a free place, 11 left under a strap    (global route)
+  clock nets routed alone on Metal4-Metal5 (stack pass): 334, 18 violations, 63 s
+  clock nets routed again with Metal3-Metal5: 9
+  clock nets routed alone on Metal3-Metal5 (access pass): 334, 0 violations, 13 s
+  clock nets routed again after the main route: 8
+
+The three nets that the main route took down again (``clknet_2_1_0_u_filter.active_clk``,
+``clknet_leaf_0_clk`` and ``u_filter.g_coef[6].shadow_clk``) kept their cells and pins, so the router's
+own repair moved them, not the flow's. One net of the release's misses, before and after (wire by layer):
+
+::
+
+  clknet_2_2_0_u_filter.delay_clk, release 1.0: Metal2 22.7, Metal3 4.0, Metal4 11.1, Metal5 106.8 um
+    Via1 3, Via2 5, Via3 2, Via4 2
+  clknet_2_2_0_u_filter.delay_clk, trunk stage: Metal4 49.3, Metal5 107.0 um
+    Via1 3, Via2 3, Via3 3, Via4 4
+
+The flow's figures after the final stage of the partition moved little: setup +0.355 ns against +0.362,
+hold +0.103 ns against +0.086 (flow estimates), router violations 0, antenna nets 0. The trunk stage took
+84 s.

@@ -147,6 +147,149 @@ proc place_is_free {rows y x1 x2 self} {
   return 1
 }
 
+# METAL4 STRAP COLUMNS
+# The trunk stage reaches each pin of a clock net above the leaves by a via stack straight up to Metal4,
+# which shorts a Metal4 strap above the pin. Clock cells are kept out of the straps' columns, widened by
+# the via's landing and the spacing.
+set strap_column_margin 0.6   ;# um
+
+proc strap_columns {} {
+  global clock_trunk_layers strap_column_margin
+  set layer [lindex $clock_trunk_layers 0]
+  set margin [ord::microns_to_dbu $strap_column_margin]
+  set columns {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer && [$wire getDY] > [$wire getDX]} {
+          lappend columns [list [expr {[$wire xMin] - $margin}] [expr {[$wire xMax] + $margin}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $columns]
+}
+
+# X spans of a cell's pins on clock nets above the leaves, from the cell's origin. A flip between rows
+# keeps them.
+proc trunk_pin_spans {inst tree} {
+  lassign [$inst getLocation] x y
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $tree $net] && ![dict get $tree $net]} {
+      set box [$iterm getBBox]
+      lappend spans [list [expr {[$box xMin] - $x}] [expr {[$box xMax] - $x}]]
+    }
+  }
+  return $spans
+}
+
+# A pin is under a strap when no part of it as wide as a via landing lies outside the columns. Wide pins,
+# such as a large buffer's output, keep an access point beside the strap.
+set strap_free_width 0.5   ;# um
+
+proc in_strap_column {columns x spans} {
+  global strap_free_width
+  set free_width [ord::microns_to_dbu $strap_free_width]
+  foreach span $spans {
+    lassign $span low high
+    set low [expr {$x + $low}]
+    set high [expr {$x + $high}]
+    set covered {}
+    foreach column $columns {
+      lassign $column left right
+      if {$left < $high && $low < $right} {
+        lappend covered [list [expr {max($left, $low)}] [expr {min($right, $high)}]]
+      }
+    }
+    set widest 0
+    set edge $low
+    foreach piece [lsort -integer -index 0 $covered] {
+      lassign $piece left right
+      set widest [expr {max($widest, $left - $edge)}]
+      set edge [expr {max($edge, $right)}]
+    }
+    set widest [expr {max($widest, $high - $edge)}]
+    if {$widest < min($free_width, $high - $low)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each clock cell with a trunk pin under a strap moves to the nearest free place outside the columns, in
+# its own row first.
+proc clear_strap_columns {} {
+  global padded_masters padding_sites row_orient
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [row_occupancy]
+  set columns [strap_columns]
+  set tree [clock_tree_nets]
+  set cells [dict create]
+  dict for {net is_leaf} $tree {
+    if {$is_leaf} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[movable_clock_cell $iterm]} {
+        dict set cells [$iterm getInst] 1
+      }
+    }
+  }
+  set moved 0
+  set stuck 0
+  foreach inst [dict keys $cells] {
+    lassign [$inst getLocation] x y
+    set spans [trunk_pin_spans $inst $tree]
+    if {![in_strap_column $columns $x $spans]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set pad [expr {[$master getName] in $padded_masters ? $padding_sites * $site_width : 0}]
+    set found 0
+    for {set reach 1} {$reach < 60 && !$found} {incr reach} {
+      for {set rows_off 0} {$rows_off <= min($reach, 3) && !$found} {incr rows_off} {
+        set sites [expr {$reach - $rows_off}]
+        foreach {row_sign site_sign} {1 1 1 -1 -1 1 -1 -1} {
+          set new_x [expr {$x + $sites * $site_width * $site_sign}]
+          set new_y [expr {$y + $rows_off * $row_height * $row_sign}]
+          if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || [in_strap_column $columns $new_x $spans]} {
+            continue
+          }
+          if {[place_is_free $rows $new_y [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] [$inst getName]]} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {!$found} {
+      incr stuck
+      continue
+    }
+    set kept {}
+    foreach span [dict get $rows $y] {
+      if {[lindex $span 2] ne [$inst getName]} {
+        lappend kept $span
+      }
+    }
+    dict set rows $y $kept
+    dict lappend rows $new_y [list [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] [$inst getName]]
+    $inst setOrient [dict get $row_orient $new_y]
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return [list $moved $stuck]
+}
+
 # The load moves rather than the driver, away from the other pin along the axis on which they are already
 # farther apart, to the nearest free place at the spacing or beyond.
 proc spread_clock_pairs {spacing} {
@@ -156,6 +299,8 @@ proc spread_clock_pairs {spacing} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set rows [row_occupancy]
+  set columns [strap_columns]
+  set tree [clock_tree_nets]
   set moved {}
   foreach pair [close_clock_pairs $spacing] {
     lassign $pair net pin_a pin_b
@@ -186,6 +331,7 @@ proc spread_clock_pairs {spacing} {
     set offset_y [expr {$by - $y}]
     set width [$master getWidth]
     set pad [expr {[$master getName] in $padded_masters ? $padding_sites * $site_width : 0}]
+    set spans [trunk_pin_spans $inst $tree]
     set sign_x [expr {$dx < 0 ? -1 : 1}]
     set sign_y [expr {$dy < 0 ? -1 : 1}]
     set found 0
@@ -199,6 +345,9 @@ proc spread_clock_pairs {spacing} {
             continue
           }
           if {abs($new_x + $offset_x - $ax) + abs($new_y + $offset_y - $ay) < $spacing} {
+            continue
+          }
+          if {[in_strap_column $columns $new_x $spans]} {
             continue
           }
           if {[place_is_free $rows $new_y [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] [$inst getName]]} {
@@ -250,4 +399,17 @@ proc space_clock_cells {spacing_um} {
   }
   set close_after [llength [close_clock_pairs $spacing]]
   puts "clock pin pairs under $spacing_um um: $close_before before, $close_after after $clock_cells_moved moves"
+
+  set placed [placement_snapshot]
+  lassign [clear_strap_columns] moved stuck
+  legalize_repaired $placed
+  set columns [strap_columns]
+  set tree [clock_tree_nets]
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[in_strap_column $columns [lindex [$inst getLocation] 0] [trunk_pin_spans $inst $tree]]} {
+      incr left
+    }
+  }
+  puts "clock cells moved out of strap columns: $moved, $stuck without a free place, $left left under a strap"
 }
