@@ -297,3 +297,58 @@ not reach.
      - 0
      - 433,569
      - release-1.0.rst
+   * - trunks routed first
+     - 722f3c0
+     - ``dsi_bus``
+     - final
+     - +0.355
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - -
+     - clock-trunk.rst
+   * - trunks routed first
+     - 722f3c0
+     - ``upa_core``
+     - final
+     - +0.265
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - -
+     - clock-trunk.rst
+   * - partition views with slew tables
+     - 396f4c9
+     - ``upa_core``
+     - sign-off (timing)
+     - +0.477
+     - 0
+     - +0.046
+     - -
+     - -
+     - -
+     - flat-timing.rst
+   * - merger equivalence proof
+     - 396f4c9
+     - ``upa_core``
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - event-merger.rst
+   * - derated hand-off models
+     - d16f0a8
+     - ``upa_core``
+     - hand-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff-models.rst

@@ -196,7 +196,11 @@ So the cause was fixed where it lies, in placement, and the rest is kept narrow:
 - The main route keeps the trunks. Its search and repair still rips up a few of them beside changed
   nets, and routes them again on the lower layers. After the route stage, a third session finds every
   trunk net with a piece below Metal4 longer than 2 um and routes just those again with Metal3 to Metal5
-  ("repair" pass).
+  among the routed nets ("repair" pass). A trunk that this pass leaves with a lower-layer piece that is
+  not pin access (one that touches no pin or two) is routed once more on Metal4 and Metal5 alone, for
+  three iterations, and that result is kept only if it has no violation ("repair_stack" pass). A first
+  form of the repair on Metal4 and Metal5 for all such trunks did not converge at the top (66 violations
+  after five iterations, the sixth still running after eight minutes) and was dropped.
 - The antenna repair at the route stage now puts back the cells that ``repair_antennas`` shifts beside
   its diodes, as the global route stage already did, so no clock cell moves after the trunks are routed.
 
@@ -252,3 +256,48 @@ own repair moved them, not the flow's. One net of the release's misses, before a
 The flow's figures after the final stage of the partition moved little: setup +0.355 ns against +0.362,
 hold +0.103 ns against +0.086 (flow estimates), router violations 0, antenna nets 0. The trunk stage took
 84 s.
+
+The top was run the same way from the release 1.0 ``4_place.odb``, against the release 1.0 partition
+views and layout (5 threads to global route and the trunk stage, 8 for the route, 7 for the repair
+passes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``upa_core``
+     - Release 1.0
+     - Trunk stage
+     - Route, repair pass
+     - Route, repair_stack pass
+   * - clock-trunk misses
+     - 13
+     - 0
+     - 1
+     - 0
+   * - trunk wire below Metal4
+     - 2,220 um
+     - 124 um of 88,358 um
+     - 146 um of 88,360 um
+     - 142 um of 88,360 um
+
+::
+
+  clock cells moved out of strap columns: 113, 38 without a free place, 44 left under a strap   (clock tree)
+  clock cells moved out of strap columns: 46, 47 without a free place, 47 left under a strap    (global route)
+  clock nets routed alone on Metal4-Metal5 (stack pass): 585, 58 violations, 167 s
+  clock nets routed again with Metal3-Metal5: 29
+  nets for the repair pass on Metal3-Metal5: 26
+  repair pass: 0 violations, 60 s
+  nets for the repair_stack pass on Metal4-Metal5: 1 (delaynet_44_clk)
+  repair_stack pass: 0 violations, 60 s
+
+The one miss after the repair pass was a 4.7 um piece of Metal3 under a Metal4 strap between two Metal4
+runs of ``delaynet_44_clk``, touching no pin. On Metal4 and Metal5 alone it crosses on Metal5 (Metal4
+111.7 um, Metal5 32.6 um, no wire below Metal4 but the four pins' via stacks). The top's route stage
+reported no router violation and no antenna net. After the final stage the flow estimated setup +0.265 ns
+and hold +0.027 ns, against +0.477 ns and +0.046 ns in release 1.0; this trial used the release 1.0
+partition views, and the difference was not analysed.
+
+Not checked in the trials: sign-off at either level, and the typical corner. The via stacks were not
+read against the kit's rules beyond the router's own check; sign-off's DRC on the release build is that
+check.

@@ -63,8 +63,8 @@ timeout 900 vvp -n $work/x_check.vvp > $work/simulation.log 2>&1 || fail "simula
 awk '
   /^read [0-9a-fA-FxXzZ]{8}$/ { next }
   /^X on / { print; next }
-  /^checked [0-9]+ signals over [0-9]+ cycles after reset, [0-9]+ SPI words, ID read back [01], X on [0-9]+$/ {
-    signals = $2; cycles = $5; words = $9; id = $15 + 0; xs = $NF; done = 1; next
+  /^checked [0-9]+ signals over [0-9]+ cycles after reset, [0-9]+ SPI words, ID read back [01], response read back [01], X on [0-9]+$/ {
+    signals = $2; cycles = $5; words = $9; id = $15 + 0; response = $19 + 0; xs = $NF; done = 1; next
   }
   /x_check_bench.v:[0-9]+: \$finish called/ { next }
   /^ERROR: .*:[0-9]+: *$/ { if (++assertions <= 3) print "assertion failed at " $2; next }
@@ -75,10 +75,12 @@ awk '
       print "FAIL x_check: the bench did not finish"
       exit 1
     }
-    if (xs || bad || assertions || !id) {
+    if (xs || bad || assertions || !id || !response) {
       print "FAIL x_check: X on " xs " of " signals " control outputs, " assertions + 0 " assertion failures, " \
-        bad + 0 " unparsed lines, ID " (id ? "" : "not ") "read back over SPI"
+        bad + 0 " unparsed lines, ID " (id ? "" : "not ") "read back over SPI, bus 0 response " \
+        (response ? "" : "not ") "read back"
       exit 1
     }
-    print "PASS x_check: " signals " control outputs never X over " cycles " cycles after reset (300 idle, then " words " SPI words)"
+    print "PASS x_check: " signals " control outputs never X over " cycles " cycles after reset (300 idle, then " words \
+      " SPI words, with samples on every bus and a response frame on bus 0)"
   }' $work/simulation.log

@@ -2087,6 +2087,25 @@ module upa_core_tb;
   end
 
   // TEST SELECTION
+  // No legal stimulus tells these mutants from the design, so no run here is meant to kill them. The rule
+  // that forbids the stimulus is named by its section of the interface.
+  // - chip_slicer, '~decided' stuck at 1 or 'decided' never set: the chip count meets the decision point
+  //   once per chip, and could meet it twice only if CHIP_SAMPLES changed within a frame (Partition
+  //   registers).
+  // - envelope_readout, credit limit 3 read as 1, and a read issued while word_valid is high: the partition
+  //   never holds more than one credit, because the merger grants one only with none outstanding and the
+  //   receiver empty, and a host BUS_MESSAGE cannot carry CREDIT (Link receivers and readout credits,
+  //   Command stream).
+  // - bus_link, envelope address 160s + 2: every write and read moves alike and stays inside the RAM, and
+  //   a word that was never written has no stated value (Threshold curves and memories).
+  // - rx_filter partial_keep, envelope_readout read_pending, symbol_decoder response_valid and words_left,
+  //   link_registers sample_seen, each with its reset lost: every one is loaded from reset logic, or counts
+  //   down to 0, within seven clock edges, and the partition's rst_n is a register on clk that stays low for
+  //   8 cycles at least (Partition ports, and Resets in the plan).
+  // Runs here start from zeros. The random starts are those of the netlist runs in sign-off, because from a
+  // random start the RTL stops on a bus_link assertion at the first clock edge: Verilator resets a flop only
+  // on an edge of its reset or clock, so a partition whose derived reset starts high runs that edge from
+  // its random state.
   initial begin
     sync_start = 1'b0;
     sync_stop = 1'b0;

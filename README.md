@@ -70,22 +70,33 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
 
 - The slicer's margin over the 2% chip-time tolerance is about 0.2% (fails at 2.3% fast with either
   filter). Chip times above 4 samples were not run with an error.
-- Surviving mutants, listed without a test that kills them: partition four of 30 (the slicer's `decided`
-  term, which would need `CHIP_SAMPLES` rewritten mid-frame, which the interface forbids; a readout credit
-  constant, the filter's `partial_keep` reset and an envelope address constant) and two control mutants
-  in the envelope readout; top one of 30 and three control mutants (two registers never reset in the symbol decoder and link registers, and the slicer's `decided` term); top mutants 96.7%, control 85%.
+- Surviving mutants, which no legal stimulus can tell from the design: partition four of 30 and two control
+  mutants (86.7% and 90%), top one of 30 and three control mutants (96.7% and 85%). The slicer's `decided`
+  term needs `CHIP_SAMPLES` rewritten within a frame (interface, Partition registers). The readout's
+  credit limit and a read issued while a word waits need a second credit, which the merger never grants
+  (Link receivers and readout credits). An envelope address moved by two moves every write and read alike
+  (Threshold curves and memories). Five registers with their reset lost (`partial_keep`, `read_pending`,
+  `response_valid`, `words_left`, `sample_seen`) are cleared through their inputs before the partition's
+  reset ends, which lasts 8 cycles at least (Partition ports). The bench lists them beside its tests
+  (runs/mutants.rst).
 - The slicer's first filter sample after reset has no reset value; no frame can be running then.
 - The bench's seven runs take about 28 s in all, but simulated cycles fell only 5%; on a loaded machine
   the total can pass the 40 s that sign-off notes.
-- The partition's timing views assume no slew at the clock pin and a fixed slew at each input, so the
-  top's sign-off is optimistic by up to 0.06 ns on partition-to-top paths and 0.40 ns on top-to-partition
-  paths; flat timing, which passes, is the measure there (runs/flat-timing.rst).
-- The equivalence of the new event merger with the frozen one was checked only to 8 cycles from reset.
+- The partition's timing views hold tables over clock and data slew with the derates in, and agree with
+  flat timing within 0.03 ns on every register-to-register boundary pin (`make check-boundary-paths`);
+  partition-to-top hold is still up to 0.027 ns optimistic, because the top sees the partition's clock pin
+  as a lumped load. Port paths through partition pins, scan paths between copies, the shift mode and the
+  typical corner were not compared (runs/flat-timing.rst).
+- The new event merger is proved equivalent to the frozen one at its ports by induction (`make check-merger`)
+  only in functional mode: scan shift, the command router's hold of the TOP_REG record and the netlist are
+  outside the proof (Event merger source select, section Equivalence with the frozen merger).
 - Long nets cannot be held to Metal4 and Metal5 in this OpenROAD (no per-net layer range); antennas are met
   by diodes and jumpers alone. The partition's abstract has no partial metal areas.
 - The top's GDS was not read with a stricter antenna deck than sign-off's.
-- The hand-off Liberty model has no OCV derate on its setup and hold arcs (about 0.25 ns optimistic at the
-  slow corner) and gives only the late clock-to-output (doc/integration.rst).
+- The hand-off models are compared with the block at its own output loads only; their load dependence
+  away from those loads and their clock-tree arcs are scaled by the derate but not compared. The view
+  check measures the block's figures with the same procedure that writes the models, so an error common to
+  both would pass it (runs/handoff-models.rst).
 
 ## Building and testing
 
@@ -115,7 +126,7 @@ report); `make check-views integration-trial` checks them (doc/integration.rst).
 
 Flow stages, each rerun only when the content of its inputs changes (`NUM_CORES` pins the threads):
 
-    make synth-dsi_bus floorplan-dsi_bus pdn-dsi_bus place-dsi_bus cts-dsi_bus grt-dsi_bus \
+    make synth-dsi_bus floorplan-dsi_bus pdn-dsi_bus place-dsi_bus cts-dsi_bus grt-dsi_bus trunks-dsi_bus \
          route-dsi_bus final-dsi_bus views-dsi_bus rules-dsi_bus
     make final-upa_core rules-upa_core
 
