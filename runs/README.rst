@@ -352,3 +352,14 @@ not reach.
      - -
      - -
      - handoff-models.rst
+   * - surviving mutants and reset check
+     - fefbdbb
+     - both
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
