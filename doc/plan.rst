@@ -295,6 +295,11 @@ least one chain per clock domain: two in each partition, three ``clk`` chains an
 at the top. A lock-up latch separates clock domains in a chain, and no chain ends on a synchronizer's
 first stage. Shift runs at 25 MHz.
 
+The clock nets above the leaves run on Metal4 and Metal5, and reach their pins by via stacks. They are
+routed in a stage of their own, after global routing and before every other net, because the detailed
+router keeps no per-net layer range. Their cells are placed at least 25 um apart on each such net and
+outside the columns of the Metal4 straps, where a via stack straight up from a pin would meet the strap.
+
 Floorplan
 ---------
 
