@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-read_db $level_dir/6_2_route.odb
+read_db $level_dir/6_3_eco.odb
 read_views 0
 set block [ord::get_db_block]
 

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 #   nets, which the router leaves alone.
 # - access: the trunks left with a violation by the stack pass, where a via stack straight up from a pin
 #   under a Metal4 strap shorts the strap, routed again with Metal3 for a jog out from under it.
-# - repair: after the main route, the trunks that its search and repair took down to the lower layers
+# - repair: after the main route (or an ECO route), the trunks that its search and repair took down to the lower layers
 #   again, routed with Metal3 to Metal5 among the other nets in place.
 # - repair_stack: the trunks that the repair pass leaves with a lower-layer piece that is not pin access,
 #   routed again on Metal4 and Metal5 alone. Its result is kept only if it leaves no violation.
@@ -21,6 +21,13 @@ set passes {
   repair_stack {6_2_route_repair.odb 6_2_route.odb         3}
 }
 lassign [dict get $passes $pass] input output iterations
+set route_input [expr {[info exists ::env(TRUNK_ROUTE_INPUT)] ? $::env(TRUNK_ROUTE_INPUT) : "6_2_route_main.odb"}]
+set route_output [expr {[info exists ::env(TRUNK_ROUTE_OUTPUT)] ? $::env(TRUNK_ROUTE_OUTPUT) : "6_2_route.odb"}]
+if {$pass eq "repair"} {
+  set input $route_input
+} elseif {$pass eq "repair_stack"} {
+  set output $route_output
+}
 set access_layers [list Metal3 [lindex $clock_trunk_layers end]]
 set layers [expr {$pass in {stack repair_stack} ? $clock_trunk_layers : $access_layers}]
 set trunk_low_limit 2.0   ;# um, longer than any pin access jog of the stack and access passes
@@ -128,5 +135,5 @@ if {$pass eq "repair_stack" && $violations > 0} {
   exec openroad -no_init -exit -threads $::env(NUM_CORES) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr
 } else {
   puts "clock nets with a lower-layer piece that is not pin access: [llength [trunk_misses]]"
-  write_db $level_dir/[expr {$pass in {stack access} ? "6_1_trunks.odb" : "6_2_route.odb"}]
+  write_db $level_dir/[expr {$pass in {stack access} ? "6_1_trunks.odb" : $route_output}]
 }

@@ -85,3 +85,11 @@ set route_setup_margin 0.1
 set route_hold_margin 0.05
 set route_antenna_margin 20
 set route_antenna_rounds 2
+
+# HOLD ECO
+# Flat timing counts the port budgets from the mean clock arrival over every register, the partitions'
+# included, which is earlier at the fast corner than the mean over this level's own registers that its
+# flow sees. scan_in[9] reaches a register at the far end of the top's tree, and missed hold by 0.064 ns in
+# flat timing (release build of commit 87d8573), so its load gets a delay cell on the routed layout. Its
+# setup has over 4 ns to spare in both modes.
+set eco_input_delays {scan_in[9] sg13g2_dlygate4sd3_1}
