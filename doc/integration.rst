@@ -645,4 +645,4 @@ The open items of the design are listed with their figures in the README's statu
 sign-off configuration's pending list. Those that concern the chip:
 
 - The abstract carries antenna gate and diffusion areas but no partial metal areas.
-- The rule report goes over with its verdict. Its clock-trunk rule is open until the README says otherwise.
+- The rule report goes over with its verdict. From release 1.1 all its rules pass, the clock-trunk rule included.

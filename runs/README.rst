@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. The RTL was frozen at commit 669ba2e, whose release build is
 the first sign-off of both levels from a clean checkout; the event merger changed after it, with its
-reason (event-merger.rst). Release 1.0 (cc7838f) is the first build in which both levels pass sign-off.
+reason (event-merger.rst). Release 1.0 (cc7838f) is the first build in which both levels pass sign-off, and release 1.1 (e660897) the
+first in which every own check passes too.
 A trial's commit is the one that landed the change it tried, since trials ran before their commit. Timing is at the slow corner with 5% OCV and 0.26 ns setup
 uncertainty unless a record says otherwise; hold is at the fast corner. A dash is a figure the run did
 not reach.
@@ -363,3 +364,36 @@ not reach.
      - -
      - -
      - mutants.rst
+   * - hold ECO at the top
+     - e660897
+     - ``upa_core``
+     - final
+     - +0.142
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - -
+     - release-1.1.rst
+   * - release 1.1
+     - e660897
+     - ``dsi_bus``
+     - sign-off
+     - +0.336
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 436,302
+     - release-1.1.rst
+   * - release 1.1
+     - e660897
+     - ``upa_core``
+     - sign-off
+     - +0.142
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 432,368
+     - release-1.1.rst

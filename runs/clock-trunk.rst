@@ -301,3 +301,6 @@ partition views, and the difference was not analysed.
 Not checked in the trials: sign-off at either level, and the typical corner. The via stacks were not
 read against the kit's rules beyond the router's own check; sign-off's DRC on the release build is that
 check.
+
+The hold ECO stage that follows the route stage (release 1.1) routes its changed nets among the others in
+the same way and then runs the repair pass again on its result.

@@ -13,36 +13,36 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 ## Status
 
 Both levels are **signed off by the sign-off command**: `signoff run` gives SIGNOFF PASS on `dsi_bus`
-(29 checks) and on `upa_core` (30 checks, the partition's verdict included). The design as a whole is
-**not signed off**, because one project rule is still open: the rule report's clock-trunk rule fails on 21
-partition nets and 13 top nets (short Metal1 to Metal3 links between clock pins, see below and
-[signoff/pending](signoff/pending)). Every other own check passes.
+(29 checks) and on `upa_core` (30 checks, the partition's verdict included), and `signoff run --release`
+gives SIGNOFF PASS at both. Every own check passes, the rule report's clock-trunk rule included, and
+[signoff/pending](signoff/pending) is empty, so the design is **signed off as a whole** in release 1.1.
 
-Release 1.0 is commit cc7838f. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran from a
-clean checkout of it (the flow started at f19bcd2, whose files differ from cc7838f only in
-signoff/pending; the clone was moved to cc7838f before the sign-off runs began). Every figure below comes
-from that run unless the row names another. The record is in [runs/release-1.0.rst](runs/release-1.0.rst),
-and the run records in [runs/](runs/README.rst). Since both levels pass, `signoff run --release` was run at each level on that
-build and gave SIGNOFF PASS at both.
+Release 1.1 is commit e660897. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran in a
+clean checkout with an empty build folder: the partition's flow was started at 722f3c0, a first
+`make signoff` at 87d8573 failed flat timing alone (hold on `scan_in[9]`, -0.064 ns), and the second at
+e660897, with the hold ECO stage, passed everything. The second run rebuilt the partition from its trunk
+stage and the top from its floorplan, at the same thread counts. Every figure below comes from that run unless the row names another. The record is in
+[runs/release-1.1.rst](runs/release-1.1.rst) (release 1.0 in [runs/release-1.0.rst](runs/release-1.0.rst)),
+and the run records in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.358 ns, hold +0.086 ns, both modes | `signoff run` on `dsi_bus` |
-| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.477 ns, hold +0.046 ns, both modes | `signoff run` on `upa_core` |
+| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.336 ns, hold +0.103 ns, both modes | `signoff run` on `dsi_bus` |
+| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.142 ns, hold +0.043 ns, both modes | `signoff run` on `upa_core` |
 | Transceiver ports | 3.1 ns in and out | met (port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
 | Sync and interrupt ports | 3.9 ns | met | `signoff run` (slack, sdc) |
 | SPI ports | 45 ns against `spi_sck` | met | `signoff run` (slack, sdc) |
-| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.375 ns, hold +0.005 ns (fast corner, both modes, at the input port `scan_in[9]`); met | `make check-flat-timing` |
+| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.142 ns, hold +0.040 ns (fast corner, both modes, partition-to-top on `u_bus1` `up_data[22]`; `scan_in[9]` mended by the hold ECO); met; partition views within 0.03 ns of it on every boundary pin | `make check-flat-timing check-boundary-paths` |
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
 | Throughput | 8 cycles per sample | 8.000 on every bus | `bench_cycles_per_sample` |
 | Slicer tolerance | 2% chip-time error, runs of 12 equal chips | passes at 2% fast and slow, both filters (fails at 2.3% fast) | bench `test=slicer`, runs/slicer-tolerance.rst |
 | Static IR drop | 1.5% per level (3% per rail) | partition 0.055%, top 0.18% | `signoff run` (ir) |
 | Partition size | about 16,000 cells | 16,436 logic cells, 17,768 synthesized | `signoff run` on `dsi_bus` |
-| Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 109,570 placed instances with the clock trees, buffers and diodes | `signoff run` (size) at both levels; placed instances counted by scripts/band_utilization.tcl on the release build |
+| Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 109,422 placed instances with the clock trees, buffers and diodes | `signoff run` (size) at both levels; placed instances counted by scripts/band_utilization.tcl on the release 1.1 build |
 | Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
 | Top outline | about 3.85 by 1.2 mm; locked ceiling 5,383,926 um2 | 3847.20 by 1399.44 um; no lower height routed with the data-flow band (review F4) | runs/top-floorplan.rst |
-| Manufacturability rules | rule report clean | reserved tracks and padding clean at both levels; clock-trunk rule fails on 21 partition nets and 13 top nets (from 53 and 121 before the clock cells were spaced) | `make rules-dsi_bus rules-upa_core` |
+| Manufacturability rules | rule report clean | clean at both levels: clock trunks (41 and 117 um of trunk wire below Metal4, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
 | Antennas | no violation | none at either level | `signoff run` (antenna) |
 | Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
@@ -93,6 +93,14 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
 - Long nets cannot be held to Metal4 and Metal5 in this OpenROAD (no per-net layer range); antennas are met
   by diodes and jumpers alone. The partition's abstract has no partial metal areas.
 - The top's GDS was not read with a stricter antenna deck than sign-off's.
+- The hold ECO names its port (`scan_in[9]`) in the top's settings. The top's flow still can not see the
+  flat reference of the port budgets, so a rebuild that moves another port below zero in flat timing fails
+  `make check-flat-timing` until that port is listed too.
+- The top's worst setup path fell from +0.477 ns in release 1.0 to +0.142 ns (`u_spi_bridge.word_first` to
+  `u_command_router.queue_count[2]`, behind two weak drivers on long nets); the cause was not analysed.
+- The trunk stage leaves a few clock cells under a Metal4 strap where no free place was found (11 in the
+  partition, 44 at the top in release 1.1); their trunks reach them with a Metal3 jog, which the rule allows
+  as pin access.
 - The hand-off models are compared with the block at its own output loads only; their load dependence
   away from those loads and their clock-tree arcs are scaled by the derate but not compared. The view
   check measures the block's figures with the same procedure that writes the models, so an error common to
@@ -114,10 +122,14 @@ partition and on the top's synthesized netlist.
 
 `make signoff` rebuilds every level to GDS, runs `signoff run` on `dsi_bus` (while the top is built) and
 then on `upa_core`, builds the hand-off views with their checks and the integration trial, and runs the
-project's own checks: flat timing across the hierarchy, scan shift through every chain, the four-state
+project's own checks: flat timing across the hierarchy, the boundary paths of the partition views against
+flat timing, the equivalence proof of the event merger, scan shift through every chain, the four-state
 reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan checks and the rule report,
 each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` the sign-off's;
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout it took 80 minutes on this machine (8 flow threads, 7 sign-off threads). The SDC sets no slew limit on clock paths, so
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout, with 8 flow threads and 7 sign-off
+threads, release 1.0 took 80 minutes on this machine and 148 minutes on another machine of this kind, and
+release 1.1 took 94 minutes here for its first run (with the partition's flow started ahead) and 107 for
+its second (beside other runs), so expect 80 to 150 minutes. The SDC sets no slew limit on clock paths, so
 no clock-tree slew check of our own is needed.
 
 `make handoff` builds the views that chip integration receives into `build/handoff` (GDS with the
@@ -127,7 +139,7 @@ report); `make check-views integration-trial` checks them (doc/integration.rst).
 Flow stages, each rerun only when the content of its inputs changes (`NUM_CORES` pins the threads):
 
     make synth-dsi_bus floorplan-dsi_bus pdn-dsi_bus place-dsi_bus cts-dsi_bus grt-dsi_bus trunks-dsi_bus \
-         route-dsi_bus final-dsi_bus views-dsi_bus rules-dsi_bus
+         route-dsi_bus eco-dsi_bus final-dsi_bus views-dsi_bus rules-dsi_bus
     make final-upa_core rules-upa_core
 
 `make pictures` makes the layout pictures in doc/images from the flow's own.
