@@ -10,8 +10,9 @@ include scripts/Makefile.handoff
 
 # CI
 # The function checks of both levels, the partition through global placement with its floorplan
-# check, and the early constraint checks of both levels.
-ci: lock function-dsi_bus function-upa_core check-floorplan-dsi_bus check-floorplan-case check-floorplan-pins-case early-dsi_bus \
+# check, the SPEF stitcher's bad case, and the early constraint checks of both levels.
+ci: lock function-dsi_bus function-upa_core check-floorplan-dsi_bus check-floorplan-case check-floorplan-pins-case \
+  check-case-stitch_spef_unparsed early-dsi_bus \
   early-upa_core
 
 lock:

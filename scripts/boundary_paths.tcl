@@ -20,6 +20,8 @@ proc fail {message} {
   exit 1
 }
 
+source [file join [file dirname [info script]] stitched_parasitics.tcl]
+
 proc need {file} {
   if {![file exists $file]} {
     fail "missing $file"
@@ -79,6 +81,9 @@ if {[info exists ::env(BOUNDARY_KIND)]} {
     foreach copy $copies {
       read_spef -path [get_full_name $copy] [dict get $parasitics $block]
     }
+    # Both sides of each net across the partition's edge in one network (scripts/stitched_parasitics.tcl).
+    read_stitched_parasitics [dict get $parasitics $top] [dict get $parasitics $block] $block \
+      $work_dir/stitched_$corner.spef
   }
   set ::clock_tree_built 1
   read_sdc $sdc

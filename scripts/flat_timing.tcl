@@ -21,6 +21,8 @@ proc fail {message} {
   exit 1
 }
 
+source [file join [file dirname [info script]] stitched_parasitics.tcl]
+
 # ONE MODE AND CORNER
 if {[info exists ::env(FLAT_MODE)]} {
   set mode $::env(FLAT_MODE)
@@ -78,6 +80,9 @@ if {[info exists ::env(FLAT_MODE)]} {
     foreach copy $copies {
       read_spef -path [get_full_name $copy] [dict get $parasitics $block]
     }
+    # Both sides of each net across the partition's edge in one network (scripts/stitched_parasitics.tcl).
+    read_stitched_parasitics [dict get $parasitics $top] [dict get $parasitics $block] $block \
+      $work_dir/stitched_${mode}_$corner.spef
   }
 
   sta::redirect_string_begin
