@@ -571,7 +571,8 @@ pin settings give. It also fails on a chip net left unrouted, a routing violatio
 Its cases are an abstract with a TopMetal2 obstruction, one with ``clk`` moved to the south edge and one
 with Metal5 obstructed over the whole block, and it failed on each.
 
-On the hand-off of release 1.2 (``make signoff`` from a clean checkout of 546b4c1, runs/release-1.2.rst),
+On the hand-off of release 1.2 (``make signoff`` from a clean checkout of bbdc864, runs/release-1.2.rst;
+the earlier build of 546b4c1 gave the same trial reports, byte for byte),
 with the late and early model of each corner read and the chip's cell derate lifted from the block:
 
 - 25 of the chip's TopMetal2 straps (4 um wide, each net at a 100.8 um pitch) crossed the block and

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. The RTL was frozen at commit 669ba2e, whose release build is
 the first sign-off of both levels from a clean checkout; the event merger changed after it, with its
 reason (event-merger.rst). Release 1.0 (cc7838f) is the first build in which both levels pass sign-off, release 1.1 (e660897) the
-first in which every own check passes too, and release 1.2 (546b4c1) the first at the lower top outline.
+first in which every own check passes too, and release 1.2 (bbdc864) the first at the lower top outline.
 A trial's commit is the one that landed the change it tried, since trials ran before their commit. The
 release 1.2 floorplan trials give the placed WNS, since most did not pass global routing. Timing is at the slow corner with 5% OCV and 0.26 ns setup
 uncertainty unless a record says otherwise; hold is at the fast corner. A dash is a figure the run did
@@ -519,7 +519,7 @@ not reach.
      - 0
      - 435,441
      - release-1.2.rst
-   * - release 1.2
+   * - second release 1.2 build (boundary check failed)
      - 546b4c1
      - ``dsi_bus``
      - sign-off
@@ -530,8 +530,30 @@ not reach.
      - 0
      - 439,714
      - release-1.2.rst
-   * - release 1.2
+   * - second release 1.2 build (boundary check failed)
      - 546b4c1
+     - ``upa_core``
+     - sign-off
+     - +0.567
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 435,458
+     - release-1.2.rst
+   * - release 1.2
+     - bbdc864
+     - ``dsi_bus``
+     - sign-off
+     - +0.118
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 439,714
+     - release-1.2.rst
+   * - release 1.2
+     - bbdc864
      - ``upa_core``
      - sign-off
      - +0.567

@@ -447,3 +447,76 @@ Not checked
 - The other checks of sign-off with the new views. Its ``timing`` group alone was run on the release top
   with them (``signoff run signoff/upa_core.toml --only timing``). Every check of the group passed, with
   the same worst slack as the release run (setup 0.477 ns, hold 0.046 ns), which lies inside the top.
+
+Both sides of a net across the partition's edge (release 1.2)
+-------------------------------------------------------------
+
+The release 1.2 build of 546b4c1 failed the boundary check: the views made the hold of ``up_data[39]``
+0.030 to 0.035 ns more optimistic than flat timing at the slow corner in three copies (tolerance 0.030 ns)
+and its setup up to 0.043 ns more pessimistic. The partition views were not the cause; flat timing was.
+
+Cause
+~~~~~
+
+Hold of ``u_bus0/up_data[39]`` to ``u_event_merger.link_message[39]`` at the slow corner, timed pin by
+pin in both set-ups on that build (capacitance in pF, times in ns):
+
+=========================================  ==========  ==========
+Figure                                     Views       Flat
+=========================================  ==========  ==========
+Load on the partition's output buffer      0.0136      0.0092
+Slew at the partition pin                  0.086       0.067
+Partition clock pin to the pin             2.182       2.157
+Slack                                      0.815       0.780
+=========================================  ==========  ==========
+
+The view's output pin carries the partition's inside net (0.0070 pF), and the top adds its own wire
+(0.0041 pF) and the sink (0.0024 pF), which is the whole net. Flat timing had 0.0092 pF: the inside net and
+the sink, but not the top's wire. Flat timing reads the top's SPEF and then, for each copy, the partition's
+SPEF under the copy's path. Each file describes a net across the edge only up to the edge, and the timer
+keeps one parasitic network per net, so on a net driven from inside the partition only the partition's side
+was used. With the top's file read last instead, the same net had no wire at all (0.0024 pF). Nets driven
+from the top were already whole: stitching them, below, changed no slack at any input pin (456 figures a
+corner, equal to the fourth decimal), and a traced input path (``u_bus0/dn_valid``) kept 0.1062 pF at its
+driver.
+
+Fix
+~~~
+
+``scripts/stitch_spef.py`` writes, for every top net that reaches a copy's pin, one network in the top's
+scope with both sides, joined at that pin (which becomes an inner node). The partition's coupling
+capacitors on such a net become capacitors to ground at the partition's node, as the timer treats coupling
+when it reads a SPEF without keeping it; the top's lines are copied unchanged. Both the flat timing check
+and the boundary check read the stitched file after the others (``scripts/stitched_parasitics.tcl``), and
+fail on a line the stitcher does not understand, a name without a map entry, unequal units, and any
+warning or error while the file is read. On the release build each corner gives 570 nets with 572
+partition pins joined; 40 pins (``dn_data[48]`` to ``[55]``, ``[58]`` and ``[59]`` of each copy) have no
+net inside the partition and stay as they are. A bad case (a unit on a resistor line) fails the stitcher
+in CI; a foreign pin put into a stitched net was seen to fail the read once (Warning 1651).
+
+Results
+~~~~~~~
+
+On the same build of 546b4c1, view less flat slack in ns over all 260 partition-to-top and 228
+top-to-partition pins (positive: the views optimistic):
+
+====================================  =====================  =====================
+Pins, check, corner                   Before                 Stitched
+====================================  =====================  =====================
+partition to top, setup, slow         -0.043 to -0.005       -0.009 to -0.005
+partition to top, hold, slow          +0.005 to +0.035       +0.005 to +0.009
+partition to top, setup, fast         -0.016 to -0.003       -0.007 to -0.003
+partition to top, hold, fast          +0.004 to +0.013       +0.004 to +0.007
+top to partition, setup, slow         +0.005 to +0.016       +0.005 to +0.016
+top to partition, hold, slow          -0.017 to -0.005       -0.017 to -0.005
+top to partition, setup, fast         +0.003 to +0.010       +0.003 to +0.010
+top to partition, hold, fast          -0.010 to -0.005       -0.010 to -0.005
+====================================  =====================  =====================
+
+The boundary check passes (worst +0.016 ns, input setup at slow). Flat slack at partition outputs moved
+by -0.035 to +0.028 ns at slow and -0.010 to +0.008 ns at fast; the flat timing check's worst figures are
+unchanged (setup +0.518 ns, hold +0.046 ns, both inside the top). The figures of earlier releases' flat
+timing were read without the top's wire on partition outputs; their worst paths lay inside the top.
+
+Not checked: the shift mode and the typical corner in the boundary check, as before; the timer's own
+handling of two networks for one net was measured as above, not read in its source.

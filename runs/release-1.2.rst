@@ -1,16 +1,23 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 546b4c1. It brings the top to 3847.20 by 1249.92 um with both memories at the ends
+Release 1.2 is commit bbdc864. It brings the top to 3847.20 by 1249.92 um with both memories at the ends
 of the band, holds every net of both levels to 1.5 ns of transition, and times the top's port budgets
-against both the sign-off mean and the flat mean clock arrival. We cloned the repository at 546b4c1 into an
-empty folder, linked an empty build folder, and ran once, from start to end::
+against both the sign-off mean and the flat mean clock arrival. The repository was cloned at bbdc864 into
+an empty folder, an empty build folder was linked, and this ran once, from start to end::
 
     make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record
 
-It started at 09:08 UTC and ended at 11:08 UTC (119 minutes), with exit status 2 from the one own check that failed. A CI dry run of ``.ci/run`` (5 threads, empty HOME) and four
-global-route trials of lower heights (2 or 3 threads) ran beside it for its first 20 minutes, and the
-``--release`` run of the partition beside its own checks.
+It started at 12:43 UTC and ended at 14:42 UTC (119 minutes), with exit status 0. A CI dry run of
+``.ci/run`` (6 threads, empty HOME) ran beside it for its first 33 minutes, and the ``--release`` runs
+afterwards, one level at a time.
+
+The first build of 546b4c1 gave the same sign-off verdicts but failed the boundary check; bbdc864 changes
+only the project's flat timing and boundary checks, which now read both sides of each net across a
+partition's edge as one network (flat-timing.rst, section Both sides of a net across the partition's edge),
+and empties signoff/pending. The two builds are the same where the flow is concerned: the partition's
+Liberty views, the top's final DEF and the integration trial's reports are equal byte for byte, and
+``--record`` left runs/signoff.csv unchanged.
 
 Verdicts
 --------
@@ -28,8 +35,8 @@ Verdicts
      - SIGNOFF PASS, 30 checks (the partition's verdict included)
      - SIGNOFF PASS, 31 checks
 
-Own checks: every one passes but the boundary check of the partition views (below): flat timing (setup
-+0.518, hold +0.046 ns), hand-off views (379 figures a corner, no optimism), integration trial, merger
+Own checks: every one passes: flat timing (setup +0.518, hold +0.046 ns), the boundary check of the
+partition views against it (worst +0.016 ns of optimism, input setup at slow, tolerance 0.030 ns), hand-off views (379 figures a corner, no optimism), integration trial, merger
 equivalence (k-induction, 465 s), scan shift through all 14 chains, four-state reset check, echo latency,
 TM2.bR spacing, floorplan checks of both levels (the 35 north pins included), the rule report at both
 levels, and every bad case.
@@ -42,7 +49,7 @@ Figures against release 1.1
 
    * - Figure
      - Release 1.1 (e660897)
-     - Release 1.2 (546b4c1)
+     - Release 1.2 (bbdc864)
    * - Top outline
      - 3847.20 by 1399.44 um, 5,383,926 um2
      - 3847.20 by 1249.92 um, 4,808,692 um2
@@ -158,21 +165,17 @@ port is listed by hand.
 What failed or went unchecked
 -----------------------------
 
-- The partition-to-top boundary check fails: at the slow corner the partition views make the hold of
-  ``up_data[39]`` 0.030 to 0.035 ns more optimistic than flat timing (tolerance 0.030 ns) in three of the
-  four copies. The same view gives that pin's setup 0.043 ns more pessimistic, so the view's
-  clock-to-output for that pin is about 0.04 ns late, early and late alike; at the fast corner every pin
-  is within 0.013 ns. The hold slack on those paths is 0.62 to 0.85 ns at slow. On ``u_bus0`` the view's
-  early clock-to-output from the partition's clock pin is 2.182 ns against 2.157 ns flat (register,
-  clock-to-output and output buffer), and its output slew of 0.086 ns against 0.067 ns makes the top's
-  first buffer 0.009 ns slower. Why the view's arc is late for this pin was not found; it is listed in
-  signoff/pending.
-- Two earlier ``make signoff`` runs were stopped or superseded: e560b8c (partition electrical failed at
+- The build of 546b4c1 (09:08 to 11:08 UTC, 119 minutes, same verdicts and figures as this one) failed the
+  partition-to-top boundary check: at the slow corner the views made the hold of ``up_data[39]`` 0.030 to
+  0.035 ns more optimistic than flat timing (tolerance 0.030 ns). Flat timing had left out the top's wire
+  on every net driven from inside a partition (0.0092 pF on that net's driver against 0.0136 pF in the
+  views and in the top's own extraction). With both sides read as one network the same build passes the
+  check (worst +0.016 ns), and flat timing's worst figures are unchanged.
+- Three earlier ``make signoff`` runs were stopped or superseded: 546b4c1 (above), e560b8c (partition electrical failed at
   1.53 ns, one clock net of the top broke the trunk rule, flat hold -0.035 ns on ``sync_start``,
   boundary check as above) and 29e3b1a (stopped after the partition's flow to make room for this run).
-  Their fixes are commits d0e483f, 29e3b1a and 546b4c1. No figure here comes from them unless it says so.
+  Their fixes are commits d0e483f, 29e3b1a, 546b4c1 and 6fb0418. No figure here comes from them unless it says so.
 - 1233.12 um routes globally with the same floorplan but was not routed in detail or signed off.
-- Commits after 546b4c1 change documents, records and pictures, the pending list, and one comment in
-  the top's settings (the host FIFO's read side); a build of the later commits reruns the top from its
-  floorplan for that comment alone.
+- Commits after bbdc864 change documents, records and comments in the stitcher's two scripts; no figure
+  or check depends on them.
 - The strict antenna deck was not run on the top's GDS.

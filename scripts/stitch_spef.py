@@ -5,9 +5,9 @@ Usage: stitch_spef.py TOP_SPEF BLOCK_SPEF BLOCK_CELL OUT_SPEF
 
 Flat timing reads the top's SPEF and, under each copy's instance path, the partition's SPEF. Each file
 describes a net that crosses the partition's edge only up to the edge: the top's network ends at the copy's
-pin, the partition's at its port. The timer keeps one network per net, so flat timing saw only one side of
-each such net (the partition's inside wire, or nothing), and so missed the top's wire on every partition
-output. This script writes, for every such net, one network in the top's scope that holds both sides,
+pin, the partition's at its port. The timer keeps one network per net: on a net driven from inside the
+partition, flat timing used the partition's side alone and missed the top's wire (nets driven from the top
+were measured whole already, and stitching them changes no figure). This script writes, for every such net, one network in the top's scope that holds both sides,
 joined at the copy's pin, which becomes an inner node. Read it after the other two files.
 
 The partition's coupling capacitors on these nets are written as capacitors to ground at the partition's

@@ -2,9 +2,9 @@
 # partition's SPEF under its instance path.
 #
 # A net across the partition's edge is described in part by each file, and the timer keeps one network per
-# net: without this, flat timing saw the partition's wire on such a net but not the top's. The stitched file
-# holds both sides of each such net (scripts/stitch_spef.py) and is read last. A warning or error while it
-# is read fails the check through the caller's fail procedure.
+# net: without this, flat timing saw the partition's wire on a net driven from inside the partition but not
+# the top's. The stitched file holds both sides of each such net (scripts/stitch_spef.py) and is read last.
+# A warning or error while it is read fails the check through the caller's fail procedure.
 set ::stitched_parasitics_dir [file dirname [info script]]
 
 proc read_stitched_parasitics {top_spef block_spef block stitched} {

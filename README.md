@@ -18,14 +18,15 @@ Both levels are **signed off by the sign-off command** in release 1.2: `signoff 
 net is held to 1.5 ns of transition at both levels, and the top's port budgets are timed against both the
 sign-off mean and the flat mean clock arrival, so no port is listed by hand.
 
-Every own check passes but one: the boundary check of the partition views against flat timing finds the
-hold of `up_data[39]` 0.030 to 0.035 ns more optimistic in the views than flat at the slow corner, over
-its 0.030 ns tolerance (the paths have 0.62 to 0.85 ns of hold slack there). It is listed
-in [signoff/pending](signoff/pending) from the commit after the release, so the design is **not signed
-off as a whole** in release 1.2; the rule report is clean at both levels. `signoff run --release` at the
-release commit gives SIGNOFF PASS on `dsi_bus` (30 checks) and on `upa_core` (31 checks).
+Every own check passes, the rule report is clean at both levels and signoff/pending is empty, so the
+design is **signed off as a whole** in release 1.2. `signoff run --release` at the release commit gives
+SIGNOFF PASS on `dsi_bus` (30 checks) and on `upa_core` (31 checks). The first release build (546b4c1)
+failed the boundary check of the partition views against flat timing; the cause was flat timing, which
+left out the top's wire on every net driven from inside a partition, and flat timing now reads both sides
+of such nets as one network (runs/flat-timing.rst, section Both sides of a net across the partition's
+edge).
 
-Release 1.2 is commit 546b4c1. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran once,
+Release 1.2 is commit bbdc864. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran once,
 from start to end, in a clean checkout of that commit with an empty build folder. Every figure below comes
 from that run unless the row names another. The record is in [runs/release-1.2.rst](runs/release-1.2.rst)
 (earlier releases in runs/release-1.1.rst and runs/release-1.0.rst), and the run records in
@@ -38,7 +39,7 @@ from that run unless the row names another. The record is in [runs/release-1.2.r
 | Transceiver ports | 3.1 ns in and out | met (port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
 | Sync and interrupt ports | 3.9 ns | met | `signoff run` (slack, sdc) |
 | SPI ports | 45 ns against `spi_sck` | met | `signoff run` (slack, sdc) |
-| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.518 ns, hold +0.046 ns (fast corner, both modes); met. Partition views within 0.03 ns of it on every boundary pin but `up_data[39]` at slow (hold +0.030 to +0.035 ns optimistic): **open** | `make check-flat-timing check-boundary-paths` |
+| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.518 ns, hold +0.046 ns (fast corner, both modes), both sides of each net across a partition's edge read as one network; met. Partition views within 0.016 ns of it on every register-to-register boundary pin (tolerance 0.030 ns); met | `make check-flat-timing check-boundary-paths` |
 | Data transition | at most 1.5 ns on every net, every mode | set in every SDC of both levels and met: worst 1.496 ns in the partition (`u_tracker.level3[6]`), 1.344 ns at the top; the partition's ECO stage put in one slew buffer | `signoff run` (electrical) |
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
@@ -90,10 +91,10 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
 - The bench's seven runs take about 28 s in all, but simulated cycles fell only 5%; on a loaded machine
   the total can pass the 40 s that sign-off notes.
 - The partition's timing views hold tables over clock and data slew with the derates in, and agree with
-  flat timing within 0.03 ns on every register-to-register boundary pin (`make check-boundary-paths`);
-  partition-to-top hold is still up to 0.027 ns optimistic, because the top sees the partition's clock pin
-  as a lumped load. Port paths through partition pins, scan paths between copies, the shift mode and the
-  typical corner were not compared (runs/flat-timing.rst).
+  flat timing within 0.016 ns on every register-to-register boundary pin (`make check-boundary-paths`).
+  Port paths through partition pins, scan paths between copies, the shift mode and the typical corner
+  were not compared. How the timer keeps two networks for one net was measured, not read in its source
+  (runs/flat-timing.rst).
 - The new event merger is proved equivalent to the frozen one at its ports by induction (`make check-merger`)
   only in functional mode: scan shift, the command router's hold of the TOP_REG record and the netlist are
   outside the proof (Event merger source select, section Equivalence with the frozen merger).
@@ -128,8 +129,8 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff lock`, the function checks of both levels (design, bench, coverage and mutants), the
-partition's flow through placement with the floorplan check, and `signoff run --early` on the placed
-partition and on the top's synthesized netlist.
+partition's flow through placement with the floorplan check, the SPEF stitcher's bad case, and
+`signoff run --early` on the placed partition and on the top's synthesized netlist.
 
 `make signoff` rebuilds every level to GDS, runs `signoff run` on `dsi_bus` (while the top is built) and
 then on `upa_core`, builds the hand-off views with their checks and the integration trial, and runs the
@@ -139,8 +140,8 @@ reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan che
 each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` the sign-off's;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout, with 8 flow threads and 7 sign-off
 threads, release 1.0 took 80 minutes on this machine and 148 minutes on another machine of this kind,
-release 1.1 94 and 107 minutes here, and release 1.2 119 minutes from an empty build folder, beside a CI
-dry run and other runs for part of the time, so expect 80 to 150 minutes. The SDC sets no slew limit on clock paths, so
+release 1.1 94 and 107 minutes here, and release 1.2 119 minutes from an empty build folder (at 546b4c1
+and again at bbdc864), beside a CI dry run for part of the time, so expect 80 to 150 minutes. The SDC sets no slew limit on clock paths, so
 no clock-tree slew check of our own is needed.
 
 `make handoff` builds the views that chip integration receives into `build/handoff` (GDS with the
