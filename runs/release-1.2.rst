@@ -10,7 +10,7 @@ an empty folder, an empty build folder was linked, and this ran once, from start
 
 It started at 12:43 UTC and ended at 14:42 UTC (119 minutes), with exit status 0. A CI dry run of
 ``.ci/run`` (6 threads, empty HOME) ran beside it for its first 33 minutes, and the ``--release`` runs
-afterwards, one level at a time.
+afterwards, both levels side by side with 7 threads each (14:43 to 15:09 UTC).
 
 The first build of 546b4c1 gave the same sign-off verdicts but failed the boundary check; bbdc864 changes
 only the project's flat timing and boundary checks, which now read both sides of each net across a
