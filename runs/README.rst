@@ -563,3 +563,14 @@ not reach.
      - 0
      - 435,458
      - release-1.2.rst
+   * - top at 1233.12 um taken through routing (electrical failed at sign-off)
+     - bbdc864
+     - ``upa_core``
+     - final, sign-off groups
+     - +0.215
+     - 0
+     - +0.046
+     - 0
+     - 0 in routing; sign-off: Metal1 pin grid (see record)
+     - -
+     - top-floorplan.rst

@@ -175,7 +175,9 @@ What failed or went unchecked
   1.53 ns, one clock net of the top broke the trunk rule, flat hold -0.035 ns on ``sync_start``,
   boundary check as above) and 29e3b1a (stopped after the partition's flow to make room for this run).
   Their fixes are commits d0e483f, 29e3b1a, 546b4c1 and 6fb0418. No figure here comes from them unless it says so.
-- 1233.12 um routes globally with the same floorplan but was not routed in detail or signed off.
+- 1233.12 um was taken through routing after this build, as a trial (top-floorplan.rst, section 1233.12 um
+  in detail): it routes clean and meets timing in the flow, but fails sign-off's electrical check on one
+  memory output; the full sign-off and own checks were not run on it.
 - Commits after bbdc864 change documents, records and comments in the stitcher's two scripts; no figure
   or check depends on them.
 - The strict antenna deck was not run on the top's GDS.

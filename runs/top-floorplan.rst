@@ -221,8 +221,38 @@ database (demand over the tracks left by obstructions).
      - 62.3%
 
 The floor lies between 1216.32 and 1233.12 um, and it is set by the channel under the FIFO, as the
-review expected. Release 1.2 was built at the target height of 1249.92 um, whose runs had already started;
-1233.12 um (a further 1.3% of die) routes globally but was not taken through detailed routing and
-sign-off.
+review expected. Release 1.2 was built at the target height of 1249.92 um, whose runs had already started.
 
-Not run: detailed routing of any trial other than the chosen one; a guide with the memories at the ends.
+1233.12 um in detail
+~~~~~~~~~~~~~~~~~~~~
+
+After the release build of bbdc864, the 1233.12 um trial was taken on from its global-route database
+through the trunk, route, ECO and final stages (8 threads, 20 minutes), with the flow of bbdc864 (only the
+height differs in the settings), the partition's views and GDS from the release build, and the top netlist
+of the trial above (the frozen RTL's synthesis from an earlier release build; only source paths differ
+from the release's). Sign-off's physical and timing groups were run on it (``signoff run
+signoff/upa_core.toml --only`` with the trial's folder as ``build``):
+
+- Detailed routing: no violation; the trunk stage repaired 16 nets, none left.
+- Flow's final timing on the extracted wires: setup +0.215 ns at slow (release: +0.567 ns), hold +0.129 ns
+  at slow and +0.046 ns at fast (release: +0.168 and +0.049 ns).
+- Sign-off: size, structure, antenna, placement, grid, parasitics, slack, corners, clocks, macros, routing
+  and ir pass. Electrical fails on one pin: the slot table's ``A_DOUT[31]``
+  (``u_slot_scheduler.u_slot_ram.u_sram``) drives 65.98 fF at slow against its 64 fF limit, in both modes.
+  LVS stops on the partition, because the trial folder holds no sign-off record of it. DRC (75
+  minutes, against 24 in the release) fails ``metal1_pin_Offgrid`` on Metal1 pin shapes off the 5 nm grid
+  (over 4,096 markers, the first at y 117 to 190 um inside the partitions). KLayout counts the same 2,560
+  such pin shapes in the release GDS, which passes DRC in the full sign-off, so the height does not explain
+  this marker; that the trial's set-up without the partition's record makes the difference is likely but was
+  not shown.
+- Sign-off's figures: setup +0.215 ns, hold +0.046 ns, die 4,744,058 um2 (1.3% less than release 1.2),
+  wire 1.763 m.
+
+The cause of the capacitance miss is the slot table's read data: the memory-driver stage buffers every
+memory input beside its pin, but memory outputs are left to repair, which did not buffer this one, and at
+1233.12 um its wire to the scheduler is longer. A driver beside each memory output, placed as the input
+drivers are, would be the next attempt; it is a flow change that was not made for release 1.2. So
+1233.12 um does not close as built, and 1249.92 um stands.
+
+Not run: detailed routing of any trial other than the chosen one and 1233.12 um; the full sign-off, the
+own checks and the rule report at 1233.12 um; a guide with the memories at the ends.

@@ -49,7 +49,7 @@ from that run unless the row names another. The record is in [runs/release-1.2.r
 | Partition size | about 16,000 cells | 16,436 logic cells, 17,768 synthesized | `signoff run` on `dsi_bus` |
 | Whole design | about 77,000 placed cells | 77,649 by sign-off's count, buffers and ties aside (11,905 at the top and 16,436 in each partition); 110,546 placed instances with the clock trees, buffers and diodes (19,458 at the top, 22,772 in each partition) | `signoff run` (size, placed cells) at both levels |
 | Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
-| Top outline | 3847.20 by at most 1249.92 um; locked ceiling 5,383,926 um2 | 3847.20 by 1249.92 um (4,808,692 um2); band 40.5% used placed, 47.6% routed (release 1.1: 24.0% and 28.1%); 1233.12 um routes globally, not taken further | runs/top-floorplan.rst, `scripts/band_utilization.tcl` |
+| Top outline | 3847.20 by at most 1249.92 um; locked ceiling 5,383,926 um2 | 3847.20 by 1249.92 um (4,808,692 um2); band 40.5% used placed, 47.6% routed (release 1.1: 24.0% and 28.1%); 1233.12 um routed as a trial, but the slot table's `A_DOUT[31]` drives 65.98 fF against 64 fF there | runs/top-floorplan.rst, `scripts/band_utilization.tcl` |
 | Manufacturability rules | rule report clean | clean at both levels: clock trunks (53 and 62 um of trunk wire below Metal4, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
 | Antennas | no violation | none at either level | `signoff run` (antenna) |
@@ -107,7 +107,9 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   stages only; the clock tree and global route stages pick them on estimates.
 - The host FIFO stands at the east end of the band, not beside the SPI pins as first planned, and no
   data-flow guide places the receivers over their link pins: every guided placement failed in this
-  OpenROAD (runs/top-floorplan.rst). 1233.12 um routes globally but was not taken further.
+  OpenROAD (runs/top-floorplan.rst). At 1233.12 um the top routes clean and meets timing in the flow
+  (+0.215 ns), but sign-off's electrical check fails on the slot table's `A_DOUT[31]` (65.98 fF against
+  64 fF): memory outputs get no driver of their own, and that is the next change for a lower outline.
 - Global routing's Metal5 figures count each reserved-track obstruction as a full track, so its Metal5
   percentages read about a third high; `scripts/region_usage.tcl` counts the tracks that are left.
 - The trunk stage leaves a few clock cells under a Metal4 strap where no free place was found (11 in the
