@@ -20,7 +20,7 @@ sign-off mean and the flat mean clock arrival, so no port is listed by hand.
 
 Every own check passes, the rule report is clean at both levels and signoff/pending is empty, so the
 design is **signed off as a whole** in release 1.2. `signoff run --release` at the release commit gives
-SIGNOFF PASS on `dsi_bus` (30 checks) and on `upa_core` (31 checks). The first release build (546b4c1)
+SIGNOFF PASS on `dsi_bus` (30 checks) and on `upa_core` (31 checks). The earlier release build of 546b4c1
 failed the boundary check of the partition views against flat timing; the cause was flat timing, which
 left out the top's wire on every net driven from inside a partition, and flat timing now reads both sides
 of such nets as one network (runs/flat-timing.rst, section Both sides of a net across the partition's
