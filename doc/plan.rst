@@ -467,3 +467,77 @@ at the slow corner against the 8.695 ns period. A read is answered two cycles af
      - 512 x 32
      - top
      - records for the host
+
+Spare cells and the metal revision
+----------------------------------
+
+Both levels carry spare cells, so that a late functional change can be made in the metal and via masks
+alone. They are placed in clusters of 26 cells, named ``spare_<cluster>_<cell>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Count
+   * - scan flops with reset (``flop0`` to ``flop3``)
+     - ``sg13g2_sdfrbpq_1``
+     - 4
+   * - hold multiplexers (``mux0`` to ``mux3``)
+     - ``sg13g2_mux2_2``
+     - 4
+   * - NAND, NOR, inverter
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``
+     - 2 each
+   * - AND, OR, XOR, AOI21, OAI21, AOI22
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_a22oi_1``
+     - 1 each
+   * - repeaters
+     - ``sg13g2_buf_4``
+     - 2
+   * - antenna diodes, unconnected
+     - ``sg13g2_antennanp``
+     - 2
+   * - tie cells, one of each level
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+
+Clusters are created right after global placement. The covering clusters start on a checkerboard of
+140 um, on which diamonds of that Manhattan radius tile the core, one for each diamond that holds a
+register, each moved onto its nearest register. Registers then left out of reach get clusters of their
+own. Half again as many clusters are spread by k-means over the host-visible registers: the command
+router, slot scheduler and SPI bridge at the top, and the link register file in the partition. Every
+register then lies within 150 um of a cluster's centre after legalization. The clusters are legalized with
+everything else and carry the padding rule.
+
+Gate inputs and flop data inputs are tied low, and flop resets tied high, through the cluster's own tie
+cells, which are kept out of the tie repair. The kit has no cell with both levels, so a cluster has two
+tie cells. Gates, diodes and tie cells are dont_touch, so that repair and the removal of dead buffers
+leave them alone, and gate outputs are left open. Spare flops are clocked by the ungated core clock
+before the tree is built, balanced by the tree builder with every other sink, and stitched into the scan
+chains, so that a change that uses one keeps full scan. A change that needs a gated register holds its
+data with a spare multiplexer.
+
+Every stage that synthesizes, places or routes runs at eight threads, whatever the build's core count,
+because global placement and routing differ from one thread count to another. The released base of each
+level is fixed by a manifest of its base layers (every instance's master, place and orientation, fillers,
+diodes and spares included, with the rows and outline), and a rebuilt base that differs stops the metal
+revision.
+
+The first metal revision adds ``ERROR_IRQ_MASK`` at 0x007 and sets ``ID`` to 0x44534D32 (see the
+interface specification). It is made as follows, on its own level folder, so that the base's database,
+sign-off and views stay as they are:
+
+- The RTL, model and bench changes are patches that the build applies to a copy of the base's sources.
+  The patched RTL is synthesized with the base's synthesis, and that netlist is the equivalence reference.
+- The logic that differs is found by comparing the patched synthesis with the base's final netlist, and
+  mapped onto the spare cells' types.
+- Each patch cell takes the nearest free spare of its type. No cell is added, moved or resized, and the
+  fill is untouched. A net longer than about 400 um gets a spare ``buf_4``.
+- Only the changed nets are routed, with the reserved-track obstructions in place and every other net held.
+  Antennas on the new nets are met by layer changes and the spare diodes. The trunk repair, the antenna
+  check and the rule report then run on the revision's database.
+- The revision has its own sign-off configuration with the same limits, a frozen comparison with the base's
+  final database, the patched bench and equivalence with the patched synthesis. The hand-off views are
+  those of the revised top.

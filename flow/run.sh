@@ -11,7 +11,7 @@ log=$LEVEL_DIR/logs/$stage${VIEW_STAGE:+_$VIEW_STAGE}${VIEW_CORNER:+_$VIEW_CORNE
 
 export QT_QPA_PLATFORM=offscreen
 start=$(date +%s)
-openroad -no_init -exit -threads "$NUM_CORES" "$FLOW_DIR/scripts/$stage.tcl" 2>&1 | tee "$log"
+openroad -no_init -exit -threads "$FLOW_THREADS" "$FLOW_DIR/scripts/$stage.tcl" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 echo "$stage: $(( $(date +%s) - start )) s" | tee -a "$log"
 exit "$status"

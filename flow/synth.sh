@@ -13,7 +13,7 @@ make -C "$FLOW_HOME" \
   PROJECT_DIR="$(pwd)" \
   WORK_HOME="$orfs_dir" \
   PLATFORM_DIR="$PLATFORM_DIR" \
-  NUM_CORES="$NUM_CORES" \
+  NUM_CORES="$FLOW_THREADS" \
   "$orfs_dir/results/ihp-sg13g2/$design/base/1_2_yosys.v" 2>&1 | tee "$level_dir/logs/synth.log"
 status=${PIPESTATUS[0]}
 if [ "$status" -ne 0 ]; then

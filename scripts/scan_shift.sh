@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: scripts/scan_shift.sh LEVEL
-# Environment: BUILD_DIR (default build), SCAN_EDIT (Tcl run on the level's database before the netlist is
+# Environment: BUILD_DIR (default build), TOP_DIR (default BUILD_DIR/upa_core; the metal revision's level
+# folder, say), SCAN_EDIT (Tcl run on the level's database before the netlist is
 # written), WORK_DIR (default BUILD_DIR/checks/scan_shift/LEVEL). Exit status 1 on any miss.
 set -u -o pipefail
 
@@ -40,9 +41,11 @@ esac
 netlists=""
 stages=""
 for name in $levels; do
-  odb=$build/$name/6_final.odb
-  [ -f $odb ] || odb=$build/$name/4_place.odb
-  [ -f $odb ] || fail "missing $build/$name/6_final.odb and 4_place.odb"
+  dir=$build/$name
+  [ $name = upa_core ] && dir=${TOP_DIR:-$build/upa_core}
+  odb=$dir/6_final.odb
+  [ -f $odb ] || odb=$dir/4_place.odb
+  [ -f $odb ] || fail "missing $dir/6_final.odb and 4_place.odb"
   edit=""
   [ $name = $level ] && edit=${SCAN_EDIT:-}
   cat > $work/write_$name.tcl <<EOF
@@ -55,7 +58,7 @@ EOF
   timeout 600 openroad -no_init -exit -threads 1 $work/write_$name.tcl > $work/write_$name.log 2>&1 ||
     fail "openroad could not write the $name netlist (see $work/write_$name.log)"
   netlists="$netlists $work/$name.v"
-  stages="$stages $name:$(basename $odb .odb)"
+  stages="$stages $odb"
 done
 
 # CELL MODELS

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: scripts/x_check.sh
-# Environment: BUILD_DIR (default build), X_PATCH (patch applied to a run-time copy of rtl/), WORK_DIR
-# (default BUILD_DIR/checks/x_check). Exit status 1 on any miss.
+# Environment: BUILD_DIR (default build), RTL_DIR (default rtl; the metal revision's patched copy, say),
+# X_PATCH (patch applied to a run-time copy of the RTL), WORK_DIR (default BUILD_DIR/checks/x_check).
+# Exit status 1 on any miss.
 set -u -o pipefail
 
 build=${BUILD_DIR:-build}
@@ -28,7 +29,9 @@ for file in $libs $models; do
 done
 rm -rf $work
 mkdir -p $work
-cp -r rtl $work/rtl
+rtl_dir=${RTL_DIR:-rtl}
+[ -d $rtl_dir ] || fail "missing $rtl_dir"
+cp -r $rtl_dir $work/rtl
 if [ -n "${X_PATCH:-}" ]; then
   patch -s -d $work -p1 < $X_PATCH || fail "patch $X_PATCH does not apply"
 fi

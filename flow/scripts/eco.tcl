@@ -134,7 +134,9 @@ proc repair_routed {spef setup_margin hold_margin slew_margin drc_report} {
   global_route -congestion_iterations 50
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # Buffer removal crashed this repair (signal 11 in the removal's slew estimate) on a clock gate's enable
+  # path, so a routed repair keeps the buffers that it finds.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
 
   legalize_repaired $placed

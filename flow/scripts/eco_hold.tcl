@@ -15,7 +15,7 @@ set_placement_padding -masters $padded_masters -left $padding_sites -right $padd
 # in the same session (DRT-1010, non-orthogonal wire).
 set ::env(EXTRACT_INPUT) 6_2_route.odb
 set ::env(EXTRACT_SPEF) 6_3_eco.spef
-exec openroad -no_init -exit -threads $::env(NUM_CORES) $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
 source $::env(FLOW_DIR)/scripts/corner_rc.tcl
 read_corner_spef $level_dir/6_3_eco.spef
 set ::clock_tree_built 1
@@ -94,4 +94,4 @@ write_db $level_dir/6_3_eco_main.odb
 set ::env(TRUNK_PASS) repair
 set ::env(TRUNK_ROUTE_INPUT) 6_3_eco_main.odb
 set ::env(TRUNK_ROUTE_OUTPUT) 6_3_eco.odb
-exec openroad -no_init -exit -threads $::env(NUM_CORES) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr

@@ -17,6 +17,9 @@ set start [clock seconds]
 global_placement -density $place_density -timing_driven -routability_driven
 set global_seconds [expr {[clock seconds] - $start}]
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/scripts/spares.tcl
+
 # SCAN
 source $::env(FLOW_DIR)/scripts/scan.tcl
 
@@ -34,12 +37,14 @@ if {[info exists memory_driver_cell]} {
 repair_timing -setup
 source $::env(FLOW_DIR)/scripts/dead_buffers.tcl
 remove_dead_buffers
+check_spare_ties
 set repair_seconds [expr {[clock seconds] - $start}]
 
 # DETAILED PLACEMENT
 set start [clock seconds]
 detailed_placement
 optimize_mirroring
+spare_cover_placed
 check_placement -verbose
 set detail_seconds [expr {[clock seconds] - $start}]
 

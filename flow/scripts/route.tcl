@@ -72,4 +72,4 @@ puts [exec cat $reports_dir/route_summary.rpt]
 # own.
 write_db $level_dir/6_2_route_main.odb
 set ::env(TRUNK_PASS) repair
-exec openroad -no_init -exit -threads $::env(NUM_CORES) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr

@@ -8,7 +8,7 @@ file mkdir $reports_dir
 
 source $platform_dir/rules.tcl
 source $::env(FLOW_DIR)/designs/$design/settings.tcl
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(FLOW_THREADS)
 
 # VIEWS
 set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}

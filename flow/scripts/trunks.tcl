@@ -132,7 +132,7 @@ if {$pass eq "repair_stack" && $violations > 0} {
 } elseif {$next ne ""} {
   write_db $level_dir/$output
   set ::env(TRUNK_PASS) $next
-  exec openroad -no_init -exit -threads $::env(NUM_CORES) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr
+  exec openroad -no_init -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/scripts/trunks.tcl >@ stdout 2>@ stderr
 } else {
   puts "clock nets with a lower-layer piece that is not pin access: [llength [trunk_misses]]"
   write_db $level_dir/[expr {$pass in {stack access} ? "6_1_trunks.odb" : $route_output}]

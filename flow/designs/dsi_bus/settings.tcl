@@ -11,7 +11,8 @@ set die_width 940.80
 set core_margin {4.80 7.56}
 set core_height [expr {$measured_area / $utilization / ($die_width - 2 * [lindex $core_margin 0])}]
 set die_height [format %.2f [expr {ceil(($core_height + 2 * [lindex $core_margin 1]) / 1.68) * 1.68}]]
-set utilization_target {50 62}
+# The spare clusters add about 3.5 points at placement.
+set utilization_target {50 66}
 
 # MACROS
 # master  corner  orientation (pins are on the bottom edge in R0, so MX faces them north)
@@ -48,6 +49,11 @@ set macro_strap_pitch 10.08
 set memory_driver_pins {^A_(ADDR|DIN|BM|MEN|WEN|REN)}
 set memory_driver_cell sg13g2_buf_2
 set place_density 0.55
+
+# SPARE CELLS
+# Extra clusters sit beside the link register file, where the host reads and writes.
+set spare_clock_port clk
+set spare_host_registers {*u_link.*}
 
 # SCAN
 set scan_chains {

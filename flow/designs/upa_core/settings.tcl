@@ -77,6 +77,11 @@ set cts_slew_margin 15
 set grt_layer_adjustments {Metal2 0.4 Metal3 0.15}
 set grt_antenna_margin 50
 
+# SPARE CELLS
+# Extra clusters sit beside the command router, slot scheduler and SPI bridge, where the host reads and writes.
+set spare_clock_port clk
+set spare_host_registers {u_command_router.* u_slot_scheduler.* u_spi_bridge.*}
+
 # SCAN
 # Bits 7:0 are the partitions' chains, wired in the RTL.
 set scan_chains {
