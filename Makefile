@@ -5,13 +5,16 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff
 include flow/Makefile.flow
 include scripts/Makefile.checks
 include scripts/Makefile.handoff
+include scripts/Makefile.manifest
+include scripts/Makefile.eco
 
-.PHONY: ci lock function-dsi_bus function-upa_core early-dsi_bus early-upa_core
+.PHONY: ci lock function-dsi_bus function-upa_core function-upa_core_eco early-dsi_bus early-upa_core
 
 # CI
-# The function checks of both levels, the partition through global placement with its floorplan
-# check, the SPEF stitcher's bad case, and the early constraint checks of both levels.
-ci: lock function-dsi_bus function-upa_core check-floorplan-dsi_bus check-floorplan-case check-floorplan-pins-case \
+# The function checks of both levels, the metal revision's bench on its patched copy, the partition
+# through global placement with its floorplan check, the SPEF stitcher's bad case, and the early
+# constraint checks of both levels.
+ci: lock function-dsi_bus function-upa_core function-upa_core_eco check-floorplan-dsi_bus check-floorplan-case check-floorplan-pins-case \
   check-case-stitch_spef_unparsed early-dsi_bus \
   early-upa_core
 
@@ -22,6 +25,10 @@ lock:
 function-dsi_bus function-upa_core:
 	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(SIGNOFF_DIR)/$(@:function-%=%).function
+
+# Coverage and mutants of the metal revision run in its sign-off.
+function-upa_core_eco: eco-sources
+	signoff run signoff/upa_core_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_DIR)/upa_core_eco.function
 
 early-dsi_bus: place-dsi_bus
 	signoff run signoff/dsi_bus.toml --early $(BUILD_DIR)/dsi_bus/4_place.odb
