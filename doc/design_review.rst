@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second pass on the plan and the requirements added the cases R1 to R6. Each
+design's own hazards. A second pass on the plan and the requirements added the cases R1 to R6, and the
+plan for spare cells and the first metal revision added H1 to H7. Each
 row gives the failing case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -253,3 +254,64 @@ because the runs showed it did not route.
      - Floorplan check against release 1.1's pin table (35 north pins, passes in the release 1.2 build,
        fails on a moved pin); insertion delay at each partition's clock pin in the clock tree stage's
        log (1.402 to 1.497 ns against 1.432 ns at slow).
+   * - H1
+     - The metal revision and the base share the top's final database folder. Written there, the revision
+       overwrites its own frozen start, and a later base sign-off compares the revised netlist with the
+       base synthesis. Written elsewhere, the rule report, scan shift, flat timing, TopMetal2 check and
+       hand-off still read the base, so the revised top is never checked or delivered.
+     - serious
+     - The revision has its own level folder (``upa_core_eco``) with a copy of the base's final database
+       as its frozen start. Every own check and the hand-off of the top run on that folder.
+     - Release run: base and revision sign-off from one build, each own check's log naming the
+       revision's folder.
+   * - H2
+     - Routing the changed nets on the routed database rips up neighbours, and the router takes clock
+       trunks down to Metal1 to Metal3 again. Routing from the DEF with held nets loses the reserved-track
+       obstructions, which the final stage removes before writing it, so new wires can land on reserved
+       Metal5 tracks.
+     - serious
+     - Only the changed nets are routed, on the database with the obstructions in place and every other
+       net held; then the trunk repair, the antenna check and the rule report on the revision's database.
+     - Rule report on the revised top; nets rerouted counted by the frozen comparison against the patch's
+       nets.
+   * - H3
+     - A spare input has about 0.24 um2 of gate, so a new net of more than about 240 um of Metal2 or
+       Metal3 breaks the antenna ratio before its driver joins, and the flow's only repair adds diodes,
+       which a base-layer freeze forbids.
+     - serious
+     - Two unconnected antenna diodes in every cluster; long new nets change to Metal4 or Metal5 near each
+       spare input.
+     - Sign-off's antenna check on the revision.
+   * - H4
+     - The frozen start is the base as rebuilt in the same run. A rebuild at another thread count places
+       or routes differently, still passes the frozen comparison against itself, and its metal masks
+       would not fit the released base's wafers.
+     - serious
+     - A committed manifest of each level's base layers (master, place and orientation of every instance,
+       fillers, diodes and spares included); a rebuilt base that differs stops the revision; every
+       synthesis, placement and routing stage runs at eight threads.
+     - Manifest check in the release run; its bad case (one filler moved by a site) fails.
+   * - H5
+     - Clusters of two flops, one multiplexer and x1 gates cannot carry seven host-written flops with hold
+       multiplexers, a decode, seven masking terms, an OR tree and read-back: the patch spreads over six or
+       more clusters, about 750 um of band, and x1 drivers on such nets break the 1.5 ns transition limit.
+     - serious
+     - Four flops and four multiplexers per cluster, x2 gates, two ``buf_4`` repeaters, half again as
+       many clusters beside the host-visible registers; the revision mapped onto the base in a trial
+       before the base is released.
+     - The trial mapping's figures (clusters used, longest new net, worst transition and slack) and
+       sign-off's electrical and timing checks on the revision.
+   * - H6
+     - The tie repair gives every tied spare pin its own tie cell, about 30 per cluster, doubling the
+       spares' area in the partition.
+     - minor
+     - The cluster's tie cells and nets are dont_touch, so the tie repair leaves them alone. A cluster
+       has one tie cell of each level, since the flops' resets are tied high.
+     - Spare cell count and area per level (``scripts/spare_check.tcl``, which also checks every tied pin).
+   * - H7
+     - Masks in ``CTRL`` bits 16:10 would silently mask every error interrupt for base software that writes
+       ones to unused ``CTRL`` bits.
+     - minor
+     - The masks are a new register ``ERROR_IRQ_MASK`` at 0x007, unmapped in the base.
+     - Patched bench, ``test=irq_mask``: ``CTRL`` written with ones in every unused bit still gives the
+       error interrupt.

@@ -327,6 +327,39 @@ are ignored. Counters saturate at their maximum.
 least ``IRQ_LEVEL``) or (``CTRL[9]`` and any ``ERROR_FLAGS`` bit is set). It follows its inputs one cycle
 later.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision of the top, made on the spare cells of the base layout, changes two registers. Software
+tells the two layouts apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44534D32
+     - Fixed value. The base layout reads 0x44534D31.
+   * - 0x007
+     - ``ERROR_IRQ_MASK``
+     - RW
+     - 0
+     - 6:0 a set bit keeps the ``ERROR_FLAGS`` bit of the same number out of the error interrupt. The
+       flag is still set, read and cleared as before. The base layout leaves 0x007 unmapped (reads 0,
+       ignores writes).
+
+In the metal revision, ``host_irq`` is high when (``CTRL[8]`` and ``IRQ_LEVEL`` is not 0 and the committed
+FIFO words are at least ``IRQ_LEVEL``) or (``CTRL[9]`` and any ``ERROR_FLAGS`` bit is set whose
+``ERROR_IRQ_MASK`` bit is clear). ``ERROR_IRQ_MASK`` resets to 0, so software written for the base
+layout, which never writes 0x007, gets every error interrupt as before, whatever it writes to the unused
+``CTRL`` bits.
+
 Slot table
 ~~~~~~~~~~
 
