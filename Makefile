@@ -46,11 +46,14 @@ pictures:
 	convert $(BUILD_DIR)/upa_core/route.png -resize 960x -colors 64 doc/images/upa_core_route.png
 
 # SIGN-OFF
-# Rebuilds every level to GDS, runs the sign-off command on the partition and then the top, and the
-# project's own checks. The partition's sign-off runs while the top is built. Every step runs even
-# after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Rebuilds every level to GDS, runs the sign-off command on the partition and then the top, applies the
+# metal revision to the base once the base matches its manifest, signs the revision off, hands the revised
+# top over, and runs the project's own checks on the base and the revision. The partition's sign-off runs
+# while the top is built. Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
+ECO_HANDOFF := HANDOFF_TOP_DIR=$(ECO_DIR) HANDOFF_DEPS="final-upa_core_eco views-dsi_bus" HANDOFF_RULES=rules-upa_core_eco
 
 .PHONY: signoff
 signoff:
@@ -66,8 +69,18 @@ signoff:
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_DIR)/dsi_bus.log; \
 	signoff run signoff/upa_core.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for step in handoff check-views integration-trial handoff-cases \
-	    check-flat-timing check-boundary-paths check-merger check-scan-dsi_bus check-scan-upa_core check-x check-latency check-tm2 \
+	if $(MAKE) check-manifest; then \
+	  for step in final-upa_core_eco rules-upa_core_eco signoff-upa_core_eco; do \
+	    $(MAKE) $$step || status=1; \
+	  done; \
+	else \
+	  echo "signoff: the rebuilt base differs from its manifest, so the metal revision was not made"; status=1; \
+	fi; \
+	$(MAKE) handoff $(ECO_HANDOFF) || status=1; \
+	for step in check-views integration-trial handoff-cases \
+	    check-flat-timing check-boundary-paths check-flat-timing-eco check-boundary-paths-eco check-merger \
+	    check-scan-dsi_bus check-scan-upa_core check-scan-upa_core_eco check-x check-x-eco check-latency \
+	    check-tm2 check-tm2-eco check-spares-dsi_bus check-spares-upa_core \
 	    check-floorplan-dsi_bus check-floorplan-upa_core check-cases check-floorplan-case check-floorplan-pins-case rules-case; do \
 	  $(MAKE) $$step || status=1; \
 	done; \

@@ -129,12 +129,15 @@ foreach cluster [lsort -integer [array names members]] {
         }
         continue
       }
-      switch -- $pin {
-        CLK     { set wanted clock }
-        RESET_B { set wanted spare_${cluster}_high }
-        SCD - SCE { set wanted scan }
-        DIODE   { set wanted "" }
-        default { set wanted spare_${cluster}_low }
+      if {$kind eq "diode"} {
+        set wanted ""
+      } else {
+        switch -- $pin {
+          CLK     { set wanted clock }
+          RESET_B { set wanted spare_${cluster}_high }
+          SCD - SCE { set wanted scan }
+          default { set wanted spare_${cluster}_low }
+        }
       }
       if {$wanted eq "clock"} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {

@@ -99,14 +99,14 @@ proc spare_uncovered {points sites reach} {
   }
   return $left
 }
-set left [spare_uncovered $spare_registers $spare_sites $spare_site_reach]
-while {[llength $left]} {
+
+proc spare_best_site {left reach} {
   set best ""
   set best_gain -1
   foreach point $left {
     set gain 0
     foreach other $left {
-      if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) <= $spare_site_reach} {
+      if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) <= $reach} {
         incr gain
       }
     }
@@ -115,6 +115,12 @@ while {[llength $left]} {
       set best_gain $gain
     }
   }
+  return $best
+}
+
+set left [spare_uncovered $spare_registers $spare_sites $spare_site_reach]
+while {[llength $left]} {
+  set best [spare_best_site $left $spare_site_reach]
   lappend spare_sites [list {*}$best cover]
   set left [spare_uncovered $left [list $best] $spare_site_reach]
 }
@@ -212,7 +218,8 @@ proc spare_cluster {cluster cx cy} {
     }
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master spare_${cluster}_$kind$index]
-      foreach iterm [$inst getITerms] {
+      # Diodes stay unconnected until a change needs one.
+      foreach iterm [expr {$kind eq "diode" ? {} : [$inst getITerms]}] {
         if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
           continue
         }
@@ -220,7 +227,6 @@ proc spare_cluster {cluster cx cy} {
           CLK     { $iterm connect $clock_net }
           RESET_B { $iterm connect $high }
           SCD - SCE {}
-          DIODE   {}
           default { $iterm connect $low }
         }
       }
@@ -317,20 +323,7 @@ proc spare_cover_placed {} {
   set new_cells {}
   set added 0
   while {[llength $left]} {
-    set best ""
-    set best_gain -1
-    foreach point $left {
-      set gain 0
-      foreach other $left {
-        if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) <= $spare_site_reach} {
-          incr gain
-        }
-      }
-      if {$gain > $best_gain} {
-        set best $point
-        set best_gain $gain
-      }
-    }
+    set best [spare_best_site $left $spare_site_reach]
     lassign $best cx cy
     set cluster $spare_cluster_count
     lassign [spare_cluster $cluster $cx $cy] count area
