@@ -1,0 +1,97 @@
+First metal revision
+====================
+
+The revision adds ``ERROR_IRQ_MASK`` at 0x007 and sets ``ID`` to 0x44534D32 (interface specification,
+section Metal revision). It is made on the base's spare cells alone, in the level folder
+``build/upa_core_eco``.
+
+Patched copy and bench
+----------------------
+
+``make eco-sources`` copies rtl/, model/, tb/ and the design file into the revision's folder and applies
+eco/rtl.patch, eco/model.patch and eco/bench.patch with no fuzz. The patched bench adds ``test=irq_mask``:
+software written for the base (``CTRL`` with ones in every unused bit) still gets its error interrupt,
+then the new ``ID``, the mask's reset value and read-back, each flag raised alone by a real cause (queue
+overruns for bits 0 to 3, a bad packet, a full FIFO, a receiver overflow) against each mask bit, flags
+0 to 4 together under four masks, and a reset after a write. The spi run gained one line that writes the
+mask back to 0 after it writes ones to every top address.
+
+Function checks on the patched copy (``signoff run signoff/upa_core_eco.toml --only
+lock,design,bench,coverage,mutants -j 4``)::
+
+    PASS  bench        12 of 12 items passed, 617 s
+    PASS  coverage     3 of 3 items passed, 909 s
+    PASS  mutants      2 of 2 items passed, 1626 s
+
+Coverage was 99.69% of lines and 98.38% of branches; mutants 29 of 30 over all modules (one set aside)
+and 17 of 20 in control logic (five proved equivalent). No mutant of the draw fell in the new code, so 74
+mutants of it were made by hand in a scratch copy (decode, write data, stuck flop bits, lost reset,
+masking term, read-back, ``ID`` bits): ``test=irq_mask`` caught all 74. The base's bench still passes on
+the base (11 of 11 items).
+
+Logic patch
+-----------
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` does. It pairs registers by name between
+the base's final netlist and the patched synthesis, finds the registers whose next state differs by a
+Yosys equivalence run, and for each one takes the cheapest of three forms (the patched logic walked back
+to nets the base has, the base's D with set and clear terms, or the base's D switched by a multiplexer).
+ABC maps the result onto the spare kinds only. The patched base is then proved equal to the patched
+synthesis (``equiv_make``, ``equiv_simple``, ``equiv_induct``) before patch.json is written. Its bad case
+leaves out the ``host_irq`` rewire and fails with two unproven points.
+
+On the fourth base build::
+
+    patched base against patched synthesis: 4709 points compared, 0 unproven
+    PASS eco_patch: 7 flops and 38 gates, every register and output proven
+
+Changed registers: the seven ``error_irq_mask`` flops (new), ``host_irq`` and ``top_record_value[6:0]``
+(bits 0 and 1 carry the ``ID`` change as well as the read-back). Gates: 13 mux2 (seven hold multiplexers,
+six read-back switches), 7 nor2, 5 nand2, 4 inv, 3 a21oi, 3 o21ai, 2 and2 and 1 a22oi; the longest chain
+is five gates, and the multiplexers alone need four clusters.
+
+Layout step
+-----------
+
+``make final-upa_core_eco`` runs flow/eco.sh after the manifest check. It copies the base's final database
+to ``start.odb`` (the frozen start), maps each patch cell onto the nearest free spare of its kind, and
+routes only the changed nets with the reserved-track obstructions in place. The detailed router rewrites
+every wire that is not fixed, so the held nets' wires are detached around each route round and put back
+after it, their guides cleared and restored, and each round runs in a session of its own. A spare whose
+open output lies under a held wire changes places with the nearest free spare of its kind.
+
+Trial on the fourth base build with the real patch (45 cells, 8 rewires), 7 minutes at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Nets changed by the patch, nets rerouted
+     - 105, 105 (no held net's wires changed, by checksum and against the base's DEF)
+   * - Router violations by round
+     - 11, 2, 0
+   * - Antenna violations
+     - 0 (one net with a jumper, one spare diode used)
+   * - Placement
+     - unchanged (every instance's master, place and orientation)
+   * - Rule report
+     - clean
+   * - Spares used
+     - 7 flops and 38 gates in clusters 0, 1, 3, 33, 39, 51 to 55, and 9 ``buf_4`` (6 repeaters, 3 fanout
+       buffers)
+   * - Longest new net
+     - ``eco_g15_x``, 357 um half-perimeter, 443 um routed
+   * - Worst transition, fanout
+     - 1.177 ns at ``spare_33_mux0/A1``; no net over 8
+   * - Setup (slow), hold (fast)
+     - -0.589 ns (TNS -0.680; the base +0.541), +0.177 ns on the revision's paths
+
+The setup miss runs through the base net ``net4510``, which gained loads, and a ``nor4_1`` (1.36 ns), then
+two spare gates (0.79 ns). The logic step picks base nets by function, not by drive or distance, and the
+layout step can only add a spare repeater where a free ``buf_4`` lies within 50 um of a weak net's pins.
+Review row H5 asks for the recipe or spread to change, for every cluster, where a revision does not fit.
+This is the first of the three attempts that the sign-off rules allow before the item stays open.
+
+Not run on the revision: its sign-off configuration as a whole, the KLayout decks, the strict antenna deck
+and the own checks on its folder.

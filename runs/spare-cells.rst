@@ -1,0 +1,114 @@
+Spare cells in the base
+=======================
+
+Release 1.3 puts spare clusters into the base at both levels (recipe and siting in the plan, section
+"Spare cells and the metal revision"). Five base builds at eight threads were needed before the spares
+stood as planned. Each was stopped or judged at the stage named below.
+
+First build: supplies
+---------------------
+
+The partition's final stage printed a thousand warnings of one kind::
+
+    [WARNING ODB-0383] spare_45_nor0 is marked do not touch and will be skipped in global connections.
+
+``global_connect`` leaves dont_touch cells alone, and the clusters are created after the power grid stage,
+so their supply pins were never joined. The clusters are now joined to the supplies before their cells and
+tie nets are made dont_touch, and ``scripts/spare_check.tcl`` fails on any spare supply pin that is not on
+a supply net (seen on the first build's database: every spare of every cluster).
+
+Second build: reach after legalization
+--------------------------------------
+
+Clusters were sited on the global placement at 140 um. The partition routed and met timing, but the reach
+check failed at the final stage::
+
+    farthest_register_um 155.6 (u_envelope_ram.read_data\[18\]$_DFFE_PP_)
+    FAIL spare_check dsi_bus: 1 misses
+
+The register was already 155.9 um from its nearest cluster once placed: legalization beside the envelope
+RAM had moved it, or the cluster, by more than the 10 um margin. A partial sign-off of this build also
+failed two checks. The clock pins of four registers of one gated tree in the threshold tracker had a typical
+slew of up to 291 ps (at most 150). One net broke the antenna ratio (225 against 200).
+
+Third build: an early legalization
+----------------------------------
+
+A first try legalized the level right after the clusters went in, sited them at 130 um and checked the
+reach at 140 um before scan. It perturbed placement more than the clusters themselves. At global route the
+partition's setup fell to -3.538 ns (from +0.162 ns after the tree), on an ``a221oi_1`` that had moved 42 um
+and drove 230 um of wire. The routed repair then crashed in buffer removal::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.461 | -61.4 | -1.6 | 15 | u_tracker.g_segment\[1\].u_next_gate.u_icg/GATE
+    Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+
+The early legalization was taken out. Clusters are sited at 140 um on the global placement as in the second
+build. After the level's own detailed placement, each register still beyond 145 um gets a cluster at its
+place. Only the new cells are legalized, and each new flop joins the scan chain just ahead of its nearest
+register on the same, uninverted clock. The routed repair now skips buffer removal
+(``repair_timing -skip_buffer_removal``), so the crash cannot recur.
+
+Fourth build: diodes on the tie net
+-----------------------------------
+
+The fourth build placed, routed and met timing at both levels, with the rule report clean. Sign-off's
+parasitics check then failed on a few tie nets::
+
+    fail slow_1p08V_125C: 3 of 23330 loaded nets have no or partial parasitics (unrouted or open?): spare_4_low, spare_29_low, spare_47_low
+
+The kit's diode has a single pin named ``A``, not ``DIODE``, so the cluster script tied both spare diodes
+of every cluster to the low net. On three tie nets the extracted network fell into two parts, one holding
+the diodes. The diodes are now left unconnected, and the spare check now fails where a spare diode has a
+net. On the fourth build's database it named 114 such pins.
+
+.. list-table:: Fourth build (flow's own final figures; sign-off's where named)
+   :header-rows: 1
+
+   * - Figure
+     - ``dsi_bus`` release 1.2
+     - ``dsi_bus`` fourth build
+     - ``upa_core`` release 1.2
+     - ``upa_core`` fourth build
+   * - Clusters, spare cells
+     - none
+     - 57, 1,482
+     - none
+     - 66, 1,716
+   * - Spare area (um2), share of cells and of cell area
+     - -
+     - 29,165, 6.1%, 6.2%
+     - -
+     - 33,770, 8.0%, 7.1%
+   * - Farthest register from a cluster (um)
+     - -
+     - 137.5
+     - -
+     - 144.2
+   * - Utilization placed, routed
+     - 59.8%, 67%
+     - 63.3%, 70%
+     - 84.9%, 87%
+     - 85.6%, 87%
+   * - Setup, hold at the final stage (ns)
+     - +0.121, +0.065
+     - +0.378, +0.074
+     - see release record
+     - +0.541, +0.048
+   * - Rule report
+     - clean
+     - clean
+     - clean
+     - clean
+
+Partial sign-off of the fourth build (all groups but the bench, coverage and mutants): the partition passed
+every check it finished except parasitics (the diodes above) and clocks::
+
+    fail slew/func/typ_1p20V_25C: 155.33 ps (at most 150), u_tracker.g_segment[2].next_q[11]$_DFF_P_/CLK; 4 of 3910 pins over
+
+The four registers belong to one gated tree of the threshold tracker. Their leaf buffer (``buf_16``) stands
+100 to 150 um from them, where legalization after the tree put it, and the routed leaf net carries 0.16 pF.
+The same tree gave the second build's 291 ps. The top passed every check it finished but parasitics (one
+tie net), and LVS stopped on the partition, which had no passing run of its own in this trial. DRC was
+stopped before it ended.

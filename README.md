@@ -12,6 +12,22 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 
 ## Status
 
+Main holds the work toward release 1.3, which is **not signed off**: spare cells in the base at both
+levels, a committed manifest of the base layers, and the first metal revision of the top (`ERROR_IRQ_MASK`
+at 0x007 and `ID` 0x44534D32, as patches in eco/ on spare cells only). The released, signed-off product is
+still release 1.2 (bbdc864), described below. What stands on main, from trial builds of the base at
+commit 91dbede's flow (runs/spare-cells.rst, runs/metal-revision.rst):
+
+- Both levels place, route and meet timing in the flow with their spares, the rule report is clean, and
+  every register lies within 150 um of a cluster (`make check-spares-dsi_bus check-spares-upa_core`).
+- The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis, and its
+  layout step routes only the 105 changed nets with no router or antenna violation, but misses setup on an
+  ECO path (-0.589 ns in the flow). It is open, with one attempt made.
+- The partition's sign-off fails on the clock-pin slew of four registers of one gated tree (155 ps at the
+  typical corner against 150 ps), whose leaf buffer legalization left 100 to 150 um away. It is open.
+- No `make signoff` has run on main; the release 1.3 run, its records and the revised top's hand-off are
+  open. signoff/pending lists what is known to fail.
+
 Both levels are **signed off by the sign-off command** in release 1.2: `signoff run` gives SIGNOFF PASS on
 `dsi_bus` (29 checks) and on `upa_core` (30 checks, the partition's verdict included). The top is now
 3847.20 by 1249.92 um, 10.7% less die than release 1.1, with both memories at the ends of the band, every
@@ -76,6 +92,15 @@ from +0.060 ns to +2.93 ns (runs/event-merger.rst).
 
 These were found by reasoning, probes or the runs, and are not covered by a failing check:
 
+- The plan's spare share of about 3% does not hold with every register within 150 um of a cluster: the
+  partition needs 57 clusters (6.1% of its cells) and the top 66 (8.0%), since registers fill the whole
+  partition and the top's band (runs/spare-cells.rst). A cluster has two tie cells, one of each level,
+  where the plan has one, because the flops' resets are tied high and the kit has no cell with both.
+- The metal revision's logic step chooses base nets by function, not by drive or distance, and its layout
+  step can only add spare repeaters; the -0.589 ns setup miss runs through a base `nor4_1` net that gained
+  loads (runs/metal-revision.rst).
+- The metal revision's layout script repeats the base's final stage for streaming and timing rather than
+  sharing it, since changing the base's final script would change the base.
 - The slicer's margin over the 2% chip-time tolerance is about 0.2% (fails at 2.3% fast with either
   filter). Chip times above 4 samples were not run with an error.
 - Surviving mutants, which no legal stimulus can tell from the design: partition four of 30 and two control
@@ -131,6 +156,7 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff lock`, the function checks of both levels (design, bench, coverage and mutants), the
+metal revision's bench on its patched copy (its coverage and mutants run in its sign-off), the
 partition's flow through placement with the floorplan check, the SPEF stitcher's bad case, and
 `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
@@ -143,14 +169,25 @@ each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` 
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout, with 8 flow threads and 7 sign-off
 threads, release 1.0 took 80 minutes on this machine and 148 minutes on another machine of this kind,
 release 1.1 94 and 107 minutes here, and release 1.2 119 minutes from an empty build folder (at 546b4c1
-and again at bbdc864), beside a CI dry run for part of the time, so expect 80 to 150 minutes. The SDC sets no slew limit on clock paths, so
-no clock-tree slew check of our own is needed.
+and again at bbdc864), beside a CI dry run for part of the time, so expect 80 to 150 minutes. On main,
+`make signoff` also checks the rebuilt base against its manifest, applies the metal revision, signs it off
+and hands over the revised top, which adds about an hour. The SDC's 1.5 ns transition limit covers every
+net, clock nets included, and sign-off's electrical check measures it at every corner and mode; the SDC
+sets no separate clock-path limit (`-clock_path`), and sign-off's clock check holds clock pins to 150 ps
+at the typical corner.
+
+Every stage that synthesizes, places or routes runs at **eight threads** (`FLOW_THREADS` in
+flow/Makefile.flow), whatever `NUM_CORES` says, since placement and routing differ between thread counts
+and the metal revision needs the released base rebuilt exactly. `make manifest` writes the base manifests
+in signoff/manifest from the final databases, and `make check-manifest` compares a rebuilt base with them.
+The metal revision: `make eco-sources synth-upa_core_eco eco-patch final-upa_core_eco`, then
+`rules-upa_core_eco`, `signoff-upa_core_eco` and the `-eco` checks in scripts/Makefile.eco.
 
 `make handoff` builds the views that chip integration receives into `build/handoff` (GDS with the
 partitions and fill, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode, rule
 report); `make check-views integration-trial` checks them (doc/integration.rst).
 
-Flow stages, each rerun only when the content of its inputs changes (`NUM_CORES` pins the threads):
+Flow stages, each rerun only when the content of its inputs changes:
 
     make synth-dsi_bus floorplan-dsi_bus pdn-dsi_bus place-dsi_bus cts-dsi_bus grt-dsi_bus trunks-dsi_bus \
          route-dsi_bus eco-dsi_bus final-dsi_bus views-dsi_bus rules-dsi_bus
