@@ -574,3 +574,47 @@ not reach.
      - 0 in routing; sign-off: Metal1 pin grid (see record)
      - -
      - top-floorplan.rst
+   * - spare base, fourth build
+     - e0b96f3
+     - both
+     - final, rule report, sign-off groups but the bench's
+     - +0.378 / +0.541 (flow)
+     - 0
+     - +0.074 / +0.048 (flow)
+     - 0
+     - 0 in routing
+     - 411,949 / 405,096 placed
+     - spare-cells.rst
+   * - spare base, fifth build (manifests)
+     - 91dbede
+     - both
+     - final, rule report, sign-off groups but the bench's
+     - +0.281 (sign-off, partition) / +0.242 (flow, top)
+     - 0
+     - +0.078 (sign-off, partition) / +0.046 (flow, top)
+     - 0
+     - 0 (sign-off DRC, partition); parasitics fail on spare tie nets
+     - 411,949 / 405,096 placed
+     - spare-cells.rst
+   * - metal revision, first trial (fourth base)
+     - 91dbede
+     - ``upa_core_eco``
+     - layout, 4 threads
+     - -0.589 (flow)
+     - -0.680
+     - +0.177 (revision's paths)
+     - -
+     - 0 in routing
+     - base's
+     - metal-revision.rst
+   * - metal revision, second trial (fifth base)
+     - 91dbede
+     - ``upa_core_eco``
+     - sign-off groups but mutants
+     - -1.036 (sign-off)
+     - -2.226
+     - +0.046 (flow)
+     - -
+     - 0 in routing; LVS 2 shorts
+     - base's
+     - metal-revision.rst

@@ -93,5 +93,63 @@ layout step can only add a spare repeater where a free ``buf_4`` lies within 50 
 Review row H5 asks for the recipe or spread to change, for every cluster, where a revision does not fit.
 This is the first of the three attempts that the sign-off rules allow before the item stays open.
 
-Not run on the revision: its sign-off configuration as a whole, the KLayout decks, the strict antenna deck
-and the own checks on its folder.
+Second trial: on the fifth base build
+-------------------------------------
+
+``make final-upa_core_eco`` at 91dbede, eight threads, on the base of the committed manifests. The
+manifest check passed at both levels (55,713 and 65,523 instances), the logic step gave the same 7 flops
+and 38 gates (4709 points proved), and the layout step took 526 s::
+
+    nets_changed_by_patch 108
+    nets_rerouted 108
+    held_nets_rerouted 0
+    placement_kept yes
+    route_rounds 6
+    router_violations 0
+    antenna_violations_all 0
+    longest_eco_net_um 1668.0 net4520
+    eco_slow_max_slack_ns -1.036 u_command_router.top_record_value[1]$_DFFE_PN0P_/D
+    eco_fast_min_slack_ns 0.184 u_command_router.interrupt_enable[1]$_DFFE_PN0P_/SCD
+    eco_worst_transition_ns 1.104 _09860_/A1
+
+Spares used: 7 flops and 38 gates (13 mux2, 7 nor2, 5 nand2, 4 inv, 3 a21oi, 3 o21ai, 2 and2, 1 a22oi),
+9 ``buf_4`` (repeaters and fanout buffers) and one diode, in clusters 0, 1, 3, 30, 33, 34, 39, 51 to 55
+and 63; 15 spares changed places with a free one of their kind because a held wire covered an open output.
+
+The revision's sign-off configuration (all groups but mutants, faults and record), to
+``build/upa_core_eco/levels/upa_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+   * - frozen (base layers, pins, pin order, outline, ports, clock tree; layers TopVia1 to TopMetal2)
+     - PASS, 10 of 10
+   * - equiv (against the patched synthesis)
+     - PASS, 6 of 6
+   * - bench (patched), coverage
+     - PASS, PASS
+   * - structure, crossings, antenna, routing, grid, power, electrical, corners, placement
+     - PASS
+   * - slack
+     - FAIL: setup -1.036 ns, ``u_spi_bridge.word_data[7]`` to ``u_command_router.top_record_value[1]``, 6
+       endpoints, -2.226 ns in all
+   * - lvs
+     - FAIL: two shorts, ``net4539`` with ``delaynet_44_clk`` and ``_07015_`` with
+       ``clknet_5_27_2_clk_regs``; and the partition's GDS had no passing run of its own
+   * - parasitics
+     - FAIL: three spare tie nets, as in the base
+
+The shorts come from the layout step's way of holding nets: their wires are taken off while the router
+runs, so the router does not see them, and its own check after the round passes. Both shorts join a
+rerouted net to a clock net. The setup miss is worse than in the first trial (-0.589 ns): the word-data
+bus nets that the patch taps were already long, and a tap far from the clusters beside the command router
+adds its wire to the whole net.
+
+Three items stay open for the next attempts: hold the other nets in a way that the router sees (special
+nets, or the router's own obstructions on their shapes), let the logic step prefer nets near the clusters
+and with strong drivers, and sign the partition off on its own so that the top's LVS takes its GDS.
+
+Not run on the revision: mutants on the whole configuration (run on the copy's function checks above), the
+strict antenna deck, flat timing, the boundary check and the hand-off.

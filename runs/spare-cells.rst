@@ -2,8 +2,8 @@ Spare cells in the base
 =======================
 
 Release 1.3 puts spare clusters into the base at both levels (recipe and siting in the plan, section
-"Spare cells and the metal revision"). Five base builds at eight threads were needed before the spares
-stood as planned. Each was stopped or judged at the stage named below.
+"Spare cells and the metal revision"). Five base builds at eight threads were made; each was stopped or
+judged at the stage named below. The fifth is the build of the committed manifests.
 
 First build: supplies
 ---------------------
@@ -112,3 +112,25 @@ The four registers belong to one gated tree of the threshold tracker. Their leaf
 The same tree gave the second build's 291 ps. The top passed every check it finished but parasitics (one
 tie net), and LVS stopped on the partition, which had no passing run of its own in this trial. DRC was
 stopped before it ended.
+
+Fifth build: the base of the manifests
+--------------------------------------
+
+Flow of commit 91dbede, eight threads, from the partition's placement on. The clusters are those of the
+fourth build: 57 in the partition (one added once placed) and 66 at the top (three added once placed),
+1,482 and 1,716 spare cells, farthest registers 137.5 and 144.2 um. The flow met timing at both levels:
+setup +0.281 and +0.242 ns, hold +0.078 and +0.046 ns at the final stage. The rule report is clean at both
+levels. ``make manifest`` wrote the committed manifests from this build (55,713 and 65,523 instances).
+
+Sign-off, all groups but the bench, coverage, mutants, faults and record:
+
+- ``dsi_bus``: 24 checks passed, the clock-pin slew among them (the fourth build's 155 ps did not recur),
+  LVS and DRC too. Failed: parasitics, on one tie net (``spare_29_low``), and goals, since the bench did not
+  run. The extracted network of ``spare_29_low`` is in two parts: the wire from ``spare_29_xor0/B`` ends
+  at a node that no other resistor reaches. LVS of the same GDS puts every pin of the net on it, so the
+  wires are joined in the layout. We have not found which shape the extraction misses.
+- ``upa_core``: parasitics failed on two tie nets (``spare_23_low``, ``spare_50_low``), and LVS stopped on
+  the partition, which had no passing run of its own. The other checks that finished passed.
+
+The tie-net parasitics are open. Every net that fails joins several pins of one spare gate, which no other
+net in the design does.

@@ -15,16 +15,18 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 Main holds the work toward release 1.3, which is **not signed off**: spare cells in the base at both
 levels, a committed manifest of the base layers, and the first metal revision of the top (`ERROR_IRQ_MASK`
 at 0x007 and `ID` 0x44534D32, as patches in eco/ on spare cells only). The released, signed-off product is
-still release 1.2 (bbdc864), described below. What stands on main, from trial builds of the base at
-commit 91dbede's flow (runs/spare-cells.rst, runs/metal-revision.rst):
+still release 1.2 (bbdc864), described below. What stands on main, from the trial build of the base at
+commit 91dbede's flow whose manifests are committed (runs/spare-cells.rst, runs/metal-revision.rst):
 
-- Both levels place, route and meet timing in the flow with their spares, the rule report is clean, and
-  every register lies within 150 um of a cluster (`make check-spares-dsi_bus check-spares-upa_core`).
-- The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis, and its
-  layout step routes only the 105 changed nets with no router or antenna violation, but misses setup on an
-  ECO path (-0.589 ns in the flow). It is open, with one attempt made.
-- The partition's sign-off fails on the clock-pin slew of four registers of one gated tree (155 ps at the
-  typical corner against 150 ps), whose leaf buffer legalization left 100 to 150 um away. It is open.
+- Both levels place, route and meet timing with their spares (flow: +0.281 and +0.242 ns setup), the
+  rule report is clean, and every register lies within 150 um of a cluster. Sign-off of the base, all
+  groups but the bench's, passes except parasitics: one or two spare tie nets per level have a split
+  extracted network, while LVS puts every pin on its net. The top's LVS also waits for a passing partition
+  run.
+- The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis by its own
+  script and by sign-off's equivalence check, and its frozen comparison with the base passes (placement
+  and every base layer unchanged). Its layout misses setup by 1.036 ns, and LVS finds two shorts between
+  rerouted nets and clock nets that the layout step held. It is open after its first attempt.
 - No `make signoff` has run on main; the release 1.3 run, its records and the revised top's hand-off are
   open. signoff/pending lists what is known to fail.
 
@@ -70,6 +72,8 @@ from that run unless the row names another. The record is in [runs/release-1.2.r
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
 | Antennas | no violation | none at either level | `signoff run` (antenna) |
 | Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
+| Spare cells (release 1.3, trial) | every register within 150 um of a cluster, about 3% of cells | partition 57 clusters, 1,482 cells (6.1% of cells, 29,165 um2), farthest register 137.5 um; top 66 clusters, 1,716 cells (8.0%, 33,770 um2), 144.2 um; not met: the 3% share (see weaknesses) | `make check-spares-dsi_bus check-spares-upa_core`, fifth build |
+| Metal revision (release 1.3, trial) | spare cells only, placement and base layers frozen, sign-off at the same limits | 7 flops and 38 gates plus 9 repeaters and 1 diode, 108 nets rerouted and no held net; frozen and equivalence pass; setup -1.036 ns and two shorts: not met | `signoff run signoff/upa_core_eco.toml`, runs/metal-revision.rst |
 
 ## RTL freeze
 
@@ -97,8 +101,11 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   partition and the top's band (runs/spare-cells.rst). A cluster has two tie cells, one of each level,
   where the plan has one, because the flops' resets are tied high and the kit has no cell with both.
 - The metal revision's logic step chooses base nets by function, not by drive or distance, and its layout
-  step can only add spare repeaters; the -0.589 ns setup miss runs through a base `nor4_1` net that gained
-  loads (runs/metal-revision.rst).
+  step can only add spare repeaters, so taps on long base nets cost setup (-0.589 ns on the fourth base
+  build, -1.036 ns on the fifth). Its layout step holds the other nets by taking their wires off while the
+  router runs, which let two rerouted nets short to clock nets (runs/metal-revision.rst).
+- The spare tie nets join several pins of one gate, and on one to three of them per level sign-off's
+  extraction gives a network in two parts, although LVS joins every pin (runs/spare-cells.rst).
 - The metal revision's layout script repeats the base's final stage for streaming and timing rather than
   sharing it, since changing the base's final script would change the base.
 - The slicer's margin over the 2% chip-time tolerance is about 0.2% (fails at 2.3% fast with either
