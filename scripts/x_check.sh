@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: scripts/x_check.sh
 # Environment: BUILD_DIR (default build), RTL_DIR (default rtl; the metal revision's patched copy, say),
+# EXPECTED_ID (the ID register's value in Verilog form, default the base's 32'h44534D31),
 # X_PATCH (patch applied to a run-time copy of the RTL), WORK_DIR (default BUILD_DIR/checks/x_check).
 # Exit status 1 on any miss.
 set -u -o pipefail
@@ -30,6 +31,7 @@ done
 rm -rf $work
 mkdir -p $work
 rtl_dir=${RTL_DIR:-rtl}
+expected_id=${EXPECTED_ID:-"32'h44534D31"}
 [ -d $rtl_dir ] || fail "missing $rtl_dir"
 cp -r $rtl_dir $work/rtl
 if [ -n "${X_PATCH:-}" ]; then
@@ -58,7 +60,7 @@ endmodule
 EOF
 
 # FOUR-STATE SIMULATION
-timeout 600 iverilog -g2012 -DFUNCTIONAL -s x_check_bench -o $work/x_check.vvp $(dirname $0)/x_check_bench.v \
+timeout 600 iverilog -g2012 -DFUNCTIONAL -DEXPECTED_ID=$expected_id -s x_check_bench -o $work/x_check.vvp $(dirname $0)/x_check_bench.v \
   $work/upa_core.v $work/clock_gate_model.v $models > $work/iverilog.log 2>&1 ||
   fail "iverilog could not build the bench (see $work/iverilog.log)"
 timeout 900 vvp -n $work/x_check.vvp > $work/simulation.log 2>&1 || fail "simulation failed or timed out (see $work/simulation.log)"

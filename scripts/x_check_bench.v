@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'h44534D31
+`endif
+
 module x_check_bench;
 
   reg         clk = 1'b0;
@@ -166,7 +170,7 @@ module x_check_bench;
       end
       $display("read %h", received);
       if (!status_next) begin
-        if (received === 32'h44534D31)
+        if (received === `EXPECTED_ID)
           id_seen = 1;
         if (response_next && received === response_frame)
           response_seen = 1;
