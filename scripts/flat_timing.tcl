@@ -85,14 +85,58 @@ if {[info exists ::env(FLAT_MODE)]} {
       $work_dir/stitched_${mode}_$corner.spef
   }
 
+  # A spare gate's output drives no net, so it has no wire to extract and is not counted.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     fail "unparsed annotation report: $annotation"
   }
+  set unannotated 0
+  set open_outputs 0
+  set examples {}
+  set in_list 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set in_list 1
+      continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set in_list 0
+      continue
+    }
+    if {!$in_list || [string trim $line] eq ""} {
+      continue
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+      incr open_outputs
+    } else {
+      incr unannotated
+      if {[llength $examples] < 5} {
+        lappend examples $name
+      }
+    }
+  }
+  if {$unannotated + $open_outputs != $listed} {
+    fail "annotation report lists $listed unannotated drivers, $unannotated loaded and $open_outputs open were read"
+  }
+  puts "unannotated drivers in $mode at $corner: $unannotated with loads, $open_outputs with no load"
   if {!$trial && $unannotated > 0} {
-    fail "$unannotated drivers without parasitics in $mode at $corner"
+    fail "$unannotated drivers without parasitics in $mode at $corner (for example [join $examples {, }])"
   }
 
   # The mode's SDC propagates the clocks once the tree is built.
