@@ -116,8 +116,8 @@ Spares used: 7 flops and 38 gates (13 mux2, 7 nor2, 5 nand2, 4 inv, 3 a21oi, 3 o
 9 ``buf_4`` (repeaters and fanout buffers) and one diode, in clusters 0, 1, 3, 30, 33, 34, 39, 51 to 55
 and 63; 15 spares changed places with a free one of their kind because a held wire covered an open output.
 
-The revision's sign-off configuration (all groups but mutants, faults and record), to
-``build/upa_core_eco/levels/upa_core``:
+The revision's sign-off configuration (all groups but coverage, mutants, faults and record), to
+``build/upa_core_eco/levels/upa_core``; DRC, gatesim and rtl had not ended when this was written:
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +128,13 @@ The revision's sign-off configuration (all groups but mutants, faults and record
      - PASS, 10 of 10
    * - equiv (against the patched synthesis)
      - PASS, 6 of 6
-   * - bench (patched), coverage
-     - PASS, PASS
-   * - structure, crossings, antenna, routing, grid, power, electrical, corners, placement
+   * - bench (patched)
+     - PASS, 12 of 12 (coverage and mutants passed in the copy's function run above)
+   * - structure, crossings, antenna, grid, power, ir, electrical, corners, clocks, sdc, constrained,
+       exceptions, macros, placement
      - PASS
+   * - routing
+     - FAIL: the same two shorts, on Metal3
    * - slack
      - FAIL: setup -1.036 ns, ``u_spi_bridge.word_data[7]`` to ``u_command_router.top_record_value[1]``, 6
        endpoints, -2.226 ns in all
@@ -151,5 +154,9 @@ Three items stay open for the next attempts: hold the other nets in a way that t
 nets, or the router's own obstructions on their shapes), let the logic step prefer nets near the clusters
 and with strong drivers, and sign the partition off on its own so that the top's LVS takes its GDS.
 
-Not run on the revision: mutants on the whole configuration (run on the copy's function checks above), the
-strict antenna deck, flat timing, the boundary check and the hand-off.
+Own checks on the revision's folder: scan shift passes (12 chains, 19,950 flops, through
+``build/upa_core_eco/6_final.odb``), the four-state reset check passes on the patched RTL (with the new
+``ID`` as its expected value), and the TopMetal2 check passes. Flat timing reads the revision's sign-off
+netlist and parasitics and fails as sign-off does: setup -1.036 ns, hold +0.048 ns.
+
+Not run on the revision: the strict antenna deck, the boundary check and the hand-off.

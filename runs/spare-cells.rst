@@ -130,7 +130,14 @@ Sign-off, all groups but the bench, coverage, mutants, faults and record:
   at a node that no other resistor reaches. LVS of the same GDS puts every pin of the net on it, so the
   wires are joined in the layout. We have not found which shape the extraction misses.
 - ``upa_core``: parasitics failed on two tie nets (``spare_23_low``, ``spare_50_low``), and LVS stopped on
-  the partition, which had no passing run of its own. The other checks that finished passed.
+  the partition, which had no passing run of its own. The other checks that finished passed, gatesim and
+  rtl among them; DRC had not ended when this was written.
+
+Flat timing on this build (``make check-flat-timing``) first failed on 5,292 drivers without parasitics:
+the open outputs of the spare gates, 18 a cluster, which have no wire. The check now passes over drivers
+with no load and still fails on a loaded one. It then passed: setup +0.242 ns, hold +0.048 ns. Scan shift,
+the four-state reset check and the TopMetal2 check were run on the revision (runs/metal-revision.rst), not
+on this base on its own.
 
 The tie-net parasitics are open. Every net that fails joins several pins of one spare gate, which no other
 net in the design does.
