@@ -609,6 +609,16 @@ The tightest setup is ``spi_miso``, launched on the falling edge of ``spi_sck``.
 were taken on the release 1.0 layout and are not repeated here. The chip's own cells in the trial have no
 supply rails, and the trial judges neither DRC nor LVS of the chip.
 
+Metal revision
+--------------
+
+The first metal revision of the top changes the metal and via masks alone, on the spare cells of the base
+layout, and reads ``ID`` 0x44534D32 (the base reads 0x44534D31); its register change is in the interface
+document, section Metal revision. Its outline, pins, ports, supplies and base layers are those of the base,
+so the chip's floorplan does not change. Once it is signed off, the hand-off views are built from its own
+level folder (``make handoff HANDOFF_TOP_DIR=build/upa_core_eco``) and replace the base's. It is not
+signed off yet, so the views to integrate remain release 1.2's.
+
 Open items
 ----------
 
