@@ -117,7 +117,7 @@ Spares used: 7 flops and 38 gates (13 mux2, 7 nor2, 5 nand2, 4 inv, 3 a21oi, 3 o
 and 63; 15 spares changed places with a free one of their kind because a held wire covered an open output.
 
 The revision's sign-off configuration (all groups but coverage, mutants, faults and record), to
-``build/upa_core_eco/levels/upa_core``; DRC, gatesim and rtl had not ended when this was written:
+``build/upa_core_eco/levels/upa_core``; DRC had not ended when this was written:
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +130,8 @@ The revision's sign-off configuration (all groups but coverage, mutants, faults 
      - PASS, 6 of 6
    * - bench (patched)
      - PASS, 12 of 12 (coverage and mutants passed in the copy's function run above)
+   * - gatesim (patched bench on the revised netlist), rtl (revised netlist against the patched RTL)
+     - PASS, 16 of 16; PASS, 6 of 6
    * - structure, crossings, antenna, grid, power, ir, electrical, corners, clocks, sdc, constrained,
        exceptions, macros, placement
      - PASS
