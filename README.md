@@ -22,7 +22,8 @@ commit 91dbede's flow whose manifests are committed (runs/spare-cells.rst, runs/
   rule report is clean, and every register lies within 150 um of a cluster. Sign-off of the base, all
   groups but the bench's, passes except parasitics: one or two spare tie nets per level have a split
   extracted network, while LVS puts every pin on its net. The top's LVS also waits for a passing partition
-  run.
+  run, and the top's DRC had not ended at this commit. Flat timing passes (+0.242 ns setup, +0.048 ns
+  hold).
 - The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis by its own
   script and by sign-off's equivalence check, and its frozen comparison with the base passes (placement
   and every base layer unchanged). Its layout misses setup by 1.036 ns, and LVS finds two shorts between
@@ -36,8 +37,8 @@ Both levels are **signed off by the sign-off command** in release 1.2: `signoff 
 net is held to 1.5 ns of transition at both levels, and the top's port budgets are timed against both the
 sign-off mean and the flat mean clock arrival, so no port is listed by hand.
 
-Every own check passes, the rule report is clean at both levels and signoff/pending is empty, so the
-design is **signed off as a whole** in release 1.2. `signoff run --release` at the release commit gives
+Every own check passed, the rule report was clean at both levels and signoff/pending was empty at bbdc864,
+so the design is **signed off as a whole** in release 1.2. `signoff run --release` at the release commit gives
 SIGNOFF PASS on `dsi_bus` (30 checks) and on `upa_core` (31 checks). The earlier release build of 546b4c1
 failed the boundary check of the partition views against flat timing; the cause was flat timing, which
 left out the top's wire on every net driven from inside a partition, and flat timing now reads both sides
