@@ -81,6 +81,7 @@ signoff:
 	    check-flat-timing check-boundary-paths check-flat-timing-eco check-boundary-paths-eco check-merger \
 	    check-scan-dsi_bus check-scan-upa_core check-scan-upa_core_eco check-x check-x-eco check-latency \
 	    check-tm2 check-tm2-eco check-spares-dsi_bus check-spares-upa_core \
+	    check-wire-pieces-dsi_bus check-wire-pieces-upa_core check-wire-pieces-eco \
 	    check-floorplan-dsi_bus check-floorplan-upa_core check-cases check-floorplan-case check-floorplan-pins-case rules-case; do \
 	  $(MAKE) $$step || status=1; \
 	done; \

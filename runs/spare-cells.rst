@@ -141,3 +141,37 @@ on this base on its own.
 
 The tie-net parasitics are open. Every net that fails joins several pins of one spare gate, which no other
 net in the design does.
+
+Split tie nets: the extraction, not the layout
+----------------------------------------------
+
+Read on the fifth build's databases (no new build). Sign-off's extraction is OpenRCX with the kit's
+pattern rules. Run on ``dsi_bus``'s final database in an OpenROAD session of its own (the same rules and
+via resistances as sign-off's script, 7 s), it gives the same split of ``spare_29_low``: one resistor
+(21.9 ohm, a Via1 and a stub) from ``spare_29_xor0/B`` to a node that nothing else reaches.
+
+The net's wire, decoded record by record, is 75 Metal1 to Metal3 segments and 70 vias in separate paths,
+with no junction records and no patches. Joined by geometry alone, they form one tree without loops, every
+one of the 45 pins has exactly one Via1 on its shape, and no via lands on two pins. The segment that the
+extraction leaves out runs on Metal2 from the via over ``B`` down to a point that five other segments and a
+Via2 share.
+
+The same shapes were then written back into the database in another order (decoded, the wire destroyed,
+and encoded again path by path): in the original order the extraction splits the net again; in reverse
+order, and with the vias first, it extracts one network with every pin on it. The extracted result
+therefore follows the order of the wire's records, not the layout, and LVS of the GDS joins every pin.
+On the top the failing nets (``spare_23_low``, ``spare_50_low``) split the same way, in each case between
+the two inputs of the cluster's ``xor2``.
+
+The rows ``dsi_bus:parasitics``, ``upa_core:parasitics`` and ``upa_core_eco:parasitics`` in
+signoff/pending now start with ``tool:``. The own check ``make check-wire-pieces-<level>`` (and
+``check-wire-pieces-eco``) stands in: it reads the nets that sign-off's parasitics item names from its
+report, and joins each net's segments, vias and pin shapes by geometry in the database that the extraction
+read; it fails on a net in several pieces, on an item it cannot read and on a list that names only some
+nets. Its bad case (``check-case-wire_pieces_cut_pin``: the vias on one spare input of ``spare_0_low``
+removed) fails as it should. On the fifth build's partition run it passes: ``spare_29_low`` is one piece,
+45 pins, 75 segments, 70 vias. The top's base run of this build has no report (its DRC was stopped), so
+the top's check was not run on it.
+
+Rewriting the routed wires in another order would make the extraction pass without changing the layout.
+It was not done: the flow would then be shaped to one extractor's reading order.

@@ -39,6 +39,8 @@ ABC_GATES = "AND,NAND,OR,NOR,XOR,MUX,AOI3,OAI3,AOI4"
 # Spares of each kind in one cluster
 CLUSTER_SPARES = {"flop": 4, "mux2": 4, "nand2": 2, "nor2": 2, "inv": 2, "and2": 1, "or2": 1, "xor2": 1,
                   "a21oi": 1, "o21ai": 1, "a22oi": 1, "buf": 2}
+# The last stage after a base register's own D (see Remap.emit)
+FINAL_MUX = "sg13g2_mux2_2"
 MASTER_KINDS = {master: (kind, {pin: pin for pin in pins}) for kind, (master, pins) in SPARE_KINDS.items()
                 if kind != "flop"}
 
@@ -1229,6 +1231,7 @@ class Cone:
     def base_index(self):
         clocks = self.clock_nets(self.base)
         index = {}
+        full = {}
         for net, source in self.base.driver.items():
             if source[0] not in ("input", "box", "pin") or net in clocks:
                 continue
@@ -1240,25 +1243,36 @@ class Cone:
                 if self.base.cells[instance.cell].kind not in ("logic", "flop"):
                     continue
             key = (self.rank(net), len(net), net)
+            if value not in full or key < full[value][0]:
+                full[value] = (key, net)
+            if net in self.base.late:
+                continue
             if value not in index or key < index[value][0]:
                 index[value] = (key, net)
+        # Late nets stay in the full index, which only the reset lookup reads (an asynchronous pin, not a
+        # path that the patch lengthens).
+        self.full_index = full
         return index
 
-    def leaf(self, net):
-        """What a patched net is in the base: ('base', net, inverted), ('new', register), ('const', v) or None."""
+    def leaf(self, net, late=False):
+        """What a patched net is in the base: ('base', net, inverted), ('new', register), ('const', v) or None.
+
+        With late set, base nets that arrive too late to tap count too."""
         net = self.patched_sim.resolve(net)
         if net in self.new_registers:
             return ("new", self.new_registers[net])
         value = self.patched_sim.value(net)
         if value == 0 or value == self.mask:
             return ("const", 1 if value else 0)
-        if value in self.index:
-            chosen = self.index[value][1]
-            if net in self.base.driver and self.base_sim.values.get(net) == value:
+        index = self.full_index if late else self.index
+        if value in index:
+            chosen = index[value][1]
+            if net in self.base.driver and self.base_sim.values.get(net) == value and \
+                    (late or net not in self.base.late):
                 chosen = net
             return ("base", chosen, False)
-        if value ^ self.mask in self.index:
-            return ("base", self.index[value ^ self.mask][1], True)
+        if value ^ self.mask in index:
+            return ("base", index[value ^ self.mask][1], True)
         return None
 
     def walk(self, net, nodes):
@@ -1645,8 +1659,9 @@ def verilog_identifier(name):
 
 
 class Remap:
-    def __init__(self, plan, work_dir, yosys, liberty, log):
+    def __init__(self, plan, work_dir, yosys, liberty, log, final_mux=False):
         self.plan = plan
+        self.final_mux = final_mux
         self.liberty = liberty
         self.work_dir = work_dir
         self.signals = {}
@@ -1722,22 +1737,48 @@ class Remap:
             self.outputs[output] = name
             if expression[0] == "net":
                 text = self.net_text(expression[1])
-            elif expression[0] == "switch":
-                _, base_data, select, value_term, set_term, clear_term = expression
+            elif expression[0] in ("switch", "amend") and not self.final_mux:
+                if expression[0] == "switch":
+                    _, base_data, select, value_term, set_term, clear_term = expression
+                else:
+                    _, base_data, set_term, clear_term = expression
                 old = self.leaf_text(("base", base_data, False))
-                kept = f"(({old} & ~{self.term_text(clear_term)}) | {self.term_text(set_term)})"
-                text = f"({self.term_text(select)} ? {self.term_text(value_term)} : {kept})"
+                text = f"(({old} & ~{self.term_text(clear_term)}) | {self.term_text(set_term)})"
+                if expression[0] == "switch":
+                    text = f"({self.term_text(select)} ? {self.term_text(value_term)} : {text})"
+            elif expression[0] in ("switch", "amend"):
+                # With --final-mux, the base's D is the latest signal at its register (it ends the base's own logic), so it
+                # passes through one spare stage only: a kept mux2 whose select is every condition under
+                # which the new next state differs from it, and whose other input is that next state.
+                # Without the kept cell, ABC folds the base's D into the amending gates (two or three
+                # stages after it, the first attempt's setup miss).
+                if expression[0] == "switch":
+                    _, base_data, select, value_term, set_term, clear_term = expression
+                    select_text = self.term_text(select)
+                    value_text = self.term_text(value_term)
+                else:
+                    _, base_data, set_term, clear_term = expression
+                    select_text = "1'b0"
+                    value_text = "1'b0"
+                old = self.leaf_text(("base", base_data, False))
+                set_text = self.term_text(set_term)
+                clear_text = self.term_text(clear_term)
+                override = self.signal(("override", name))
+                taken = self.signal(("taken", name))
+                self.lines.append(f"  assign {override} = {select_text} | {set_text} | {clear_text};")
+                self.lines.append(f"  assign {taken} = {select_text} ? {value_text} : {set_text};")
+                self.lines.append(f"  (* keep *) {FINAL_MUX} {self.signal(('final', name))} "
+                                  f"(.A0({old}), .A1({taken}), .S({override}), .X({output}));")
+                continue
             elif expression[0] == "hold":
                 own = self.leaf_text(("new", name))
                 text = f"({self.term_text(expression[1])} ? {own} : {self.term_text(expression[2])})"
             else:
-                _, base_data, set_term, clear_term = expression
-                old = self.leaf_text(("base", base_data, False))
-                text = f"(({old} & ~{self.term_text(clear_term)}) | {self.term_text(set_term)})"
+                fail(f"target {name} has an unknown plan {expression[0]}")
             self.lines.append(f"  assign {output} = {text};")
         declarations = [f"  input {name};" for name in sorted(self.inputs)] + \
             [f"  output {name};" for name in sorted(self.outputs)] + \
-            [f"  wire {self.signals[key]};" for key in self.signals if key[0] == "patched"]
+            [f"  wire {self.signals[key]};" for key in self.signals if key[0] in ("patched", "override", "taken")]
         ports = ", ".join(sorted(self.inputs) + sorted(self.outputs))
         self.source = "\n".join([f"module eco_cone({ports});"] + declarations + self.lines + ["endmodule", ""])
 
@@ -2036,7 +2077,7 @@ class Patch:
         if len(pins) != 1:
             fail(f"reset of {name} is not a single pin")
         net = self.comparison.patched.pin_net(instance, pins[0])
-        leaf = self.plan.cone.leaf(net)
+        leaf = self.plan.cone.leaf(net, late=True)
         if leaf is None or leaf[0] == "new":
             fail(f"reset net {net} of {name} has no counterpart in the base")
         if leaf[0] == "const":
@@ -2430,7 +2471,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each equivalence run")
+    parser.add_argument("--arrivals", help="'net arrival_ns' lines of the base's final timing (slow corner)")
+    parser.add_argument("--latest", type=float, help="latest arrival, ns, of a base logic net that may be tapped")
+    parser.add_argument("--final-mux", action="store_true",
+                        help="a kept mux2 as the only stage after a changed register's base D")
     arguments = parser.parse_args()
+    if arguments.latest is not None and arguments.arrivals is None:
+        fail("--latest needs --arrivals")
     os.makedirs(arguments.work, exist_ok=True)
     tied = arguments.tie_low.split()
     ignored = arguments.ignore.split()
@@ -2447,6 +2494,35 @@ def main():
     patched = Design(Netlist(arguments.patched), cells, {net: 0 for net in tied})
     log(f"base {arguments.base}: {len(base.flops)} flops, {len(base.logic)} logic cells")
     log(f"patched {arguments.patched}: {len(patched.flops)} flops, {len(patched.logic)} logic cells")
+
+    # LATE NETS
+    # A tap adds the patch's stages after the base's path to that net. Logic nets that arrive after
+    # --latest are not tapped; register outputs and inputs always may be.
+    if arguments.arrivals:
+        arrivals = {}
+        with open(arguments.arrivals) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 2:
+                    fail(f"{arguments.arrivals}:{number}: not 'net arrival_ns': {line.strip()}")
+                arrivals[fields[0].replace("\\", "")] = float(fields[1])
+        late = set()
+        for net, source in base.driver.items():
+            if source[0] != "pin":
+                continue
+            if base.cells[base.netlist.instances[source[1]].cell].kind != "logic":
+                continue
+            arrival = arrivals.get(net.replace("\\", ""))
+            if arrival is not None and arguments.latest is not None and arrival > arguments.latest:
+                late.add(net)
+        base.late = late
+        base.arrivals = arrivals
+        if arguments.latest is not None:
+            log(f"late nets: {len(late)} base logic nets arrive after {arguments.latest} ns and are not tapped "
+                f"({len(arrivals)} arrivals read)")
+    else:
+        base.late = set()
+        base.arrivals = {}
 
     # SIMULATION
     comparison = Comparison(base, patched, arguments.patterns, arguments.seed, log)
@@ -2509,7 +2585,8 @@ def main():
     for attempt in range(1, 6):
         log(f"patch logic, try {attempt}:")
         plan = Plan(comparison, targets, log)
-        remap = Remap(plan, os.path.join(arguments.work, "remap"), arguments.yosys, arguments.liberty, log)
+        remap = Remap(plan, os.path.join(arguments.work, "remap"), arguments.yosys, arguments.liberty, log,
+                      arguments.final_mux)
         patch = Patch(comparison, plan, remap)
         found = patch_counterexamples(comparison, patch, cells, os.path.join(arguments.work, "sat"),
                                       arguments.yosys, rng)
@@ -2532,6 +2609,16 @@ def main():
     for kind in SPARE_KINDS:
         if kind in counts:
             log(f"  {kind:6} {counts[kind]}")
+    if base.arrivals:
+        tapped = set()
+        for cell in patch.cells:
+            # A spare flop's reset is an asynchronous pin, not a path that the patch lengthens.
+            tapped.update(net for pin, net in cell["pins"].items()
+                          if net and not net.startswith("eco_") and pin != "RESET_B")
+        timed = sorted(((base.arrivals[net.replace("\\", "")], net) for net in tapped
+                        if net.replace("\\", "") in base.arrivals), reverse=True)
+        for arrival, net in timed[:5]:
+            log(f"  tapped base net {net}: arrival {arrival:.3f} ns (base, slow corner)")
 
     # BROKEN PATCH
     if arguments.break_patch:

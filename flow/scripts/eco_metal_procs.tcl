@@ -429,7 +429,12 @@ proc cell_anchors {cell cells mapped rewire_points base_anchors} {
   set anchors {}
   foreach {pin net_name} [dict get $cells $cell pins] {
     if {[string match eco_* $net_name]} {
-      set points [expr {[dict exists $rewire_points $net_name] ? [dict get $rewire_points $net_name] : {}}]
+      # A net that a base register's D pin is moved to ends a path of the base's own logic, the latest
+      # signal at that register: the cell that drives it counts its distance four times.
+      if {[dict exists $rewire_points $net_name]} {
+        lappend anchors 4 [dict get $rewire_points $net_name]
+      }
+      set points {}
       dict for {other inst} $mapped {
         if {$other ne $cell && [lsearch -exact [dict get $cells $other pins] $net_name] >= 0} {
           lappend points [inst_point $inst]
@@ -962,6 +967,26 @@ proc route_held {names drc_report} {
   }
   set held {}
   set start [clock milliseconds]
+  # The router's patches (metal added beside a via stack for the minimum area) are not wire paths, and
+  # Tcl reaches them only through a DEF: each held patch stands as an obstruction while the router runs.
+  # The first attempt left them out, and the router drew two changed nets through them (Metal3 shorts).
+  set patch_def $reports_dir/eco_held.def
+  write_def $patch_def
+  exec python3 $::env(FLOW_DIR)/scripts/def_patches.py $patch_def $reports_dir/eco_held_patches.txt
+  file delete $patch_def
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set patch_blocks {}
+  set handle [open $reports_dir/eco_held_patches.txt]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "ECO: held patch on unknown layer $layer_name"
+    }
+    lappend patch_blocks [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
+  close $handle
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
       continue
@@ -1003,12 +1028,15 @@ proc route_held {names drc_report} {
       }
     }
   }
-  puts "held nets: [expr {[llength $held] / 4}], copied in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+  puts "held nets: [expr {[llength $held] / 4}] with [llength $patch_blocks] patches, copied in [expr {([clock milliseconds] - $start) / 1000.0}] s"
   set start [clock seconds]
   file delete $reports_dir/$drc_report
   # The router settles within ten passes here; the rest of its 64 only repeat what a held wire blocks.
   detailed_route -output_drc $reports_dir/$drc_report -droute_end_iter 16 -verbose 1
   set seconds [expr {[clock seconds] - $start}]
+  foreach obstruction $patch_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach {net swire guides wire} $held {
     odb::dbSWire_destroy $swire
     $net clearSpecial
