@@ -146,8 +146,9 @@ The revision's sign-off configuration (all groups but coverage, mutants, faults 
    * - parasitics
      - FAIL: three spare tie nets, as in the base
 
-The shorts come from the layout step's way of holding nets: their wires are taken off while the router
-runs, so the router does not see them, and its own check after the round passes. Both shorts join a
+The shorts were first put down to the layout step taking held wires off while the router runs; the third
+trial below found the cause: the copies of the held wires that the router sees left out the router's
+patches. Both shorts join a
 rerouted net to a clock net. The setup miss is worse than in the first trial (-0.589 ns): the word-data
 bus nets that the patch taps were already long, and a tap far from the clusters beside the command router
 adds its wire to the whole net.
@@ -162,3 +163,75 @@ Own checks on the revision's folder: scan shift passes (12 chains, 19,950 flops,
 netlist and parasitics and fails as sign-off does: setup -1.036 ns, hold +0.048 ns.
 
 Not run on the revision: the strict antenna deck, the boundary check and the hand-off.
+
+Third trial: held patches, and setup in four attempts
+-----------------------------------------------------
+
+On the same fifth base build, at commits d7e6f53 and its working states before it, ``make
+final-upa_core_eco`` at eight threads.
+
+Shorts. Both shorts of the second trial lie on a patch of a held clock net: Metal3 metal that the router
+added beside a via stack for the minimum area (a RECT record of the wire, 0.58 by 0.2 um, at
+1172.64, 1128.12 um on ``delaynet_44_clk``). The layout step copies each held wire into special wires
+through OpenROAD's path iterator, which does not return patches, so the router saw the via stack but not
+the patch and drew ``net4539`` through it. OpenROAD's Tcl interface gives no access to these records, so
+the layout step now writes a DEF before each round, lists its patches (flow/scripts/def_patches.py:
+31,560 on the top) and makes each an obstruction until the round ends. With it, sign-off's routing check
+on the revision passes (7 of 7 items; a ``--only routing,frozen`` run on the fourth attempt's database),
+and frozen still passes, 10 of 10.
+
+Setup. Each attempt below is one layout of the whole patch; slack is the flow's, at the slow corner, on
+paths through a net that the patch changed (it equalled sign-off's in the second trial).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What changed
+     - Patch
+     - Worst setup, TNS
+     - Cause found
+   * - 1 (second trial above)
+     - the logic step as first written
+     - 7 flops, 38 gates
+     - -1.036 ns, -2.226 ns
+     - read-back bits 0 and 1 pass the base's D through an ``a21oi`` and an ``o21ai`` placed 130 and 160 um
+       from their register
+   * - 2
+     - the base's D through one kept ``mux2_2`` only; its select and value built from the rest; the
+       mapping weighs the distance to a rewired register four times
+     - 7 flops, 47 gates
+     - -1.889 ns, -11.038 ns
+     - the select now covers the ``ID`` bits too and taps nets deep in the base's read multiplexer
+       (``_13662_``, 10.67 ns), five spare stages after it
+   * - 3
+     - as 2, and no tap on a base logic net that arrives after 8.695 ns in the base (one period after the
+       clock edge; flow/scripts/eco_arrivals.tcl gives the arrivals)
+     - 7 flops, 48 gates
+     - -1.509 ns, -6.268 ns
+     - the earlier taps need a five-gate select, which lands in four clusters (33, 41, 53, 54) 100 to 300
+       um apart: 0.5 to 1.1 ns a stage
+   * - 4
+     - the logic of attempt 1, the mapping of attempt 2, the held patches
+     - 7 flops, 38 gates
+     - -0.864 ns, -1.726 ns
+     - read-back bit 1 still passes the base's D through two gates (``spare_33_a21oi0`` 0.49 ns,
+       ``spare_54_o21ai0`` 0.45 ns); bit 5's one ``mux2`` costs 0.37 ns (-0.447 ns); two base paths
+       through a tapped net, from ``u_spi_bridge.word_first``, end at -0.150 ns
+
+Fourth attempt, the flow's record: 45 patch cells and 8 rewires (13 mux2, 7 nor2, 5 nand2, 4 inv, 3
+a21oi, 3 o21ai, 2 and2, 1 a22oi, 7 flops), 9 ``buf_4`` repeaters and fanout buffers, one diode, 11 spare
+swaps, 106 nets rerouted and none of them held, placement kept, 4 route rounds (506 s of detailed
+routing), no router violation and no antenna violation, longest revision net 1670.9 um (``net4520``),
+worst transition 1.290 ns, hold +0.191 ns at the fast corner.
+
+What limits setup: the read-back of the new register joins the base's read multiplexer, whose data
+arrives at its registers with 0.1 to 0.3 ns to spare, because its address decode runs from the SPI
+bridge's word register across the band (4 to 5 ns of the base's own logic and wire). Any patch stage
+after the base's D costs 0.35 to 0.5 ns, and any select built from earlier nets needs more stages than
+the clusters beside the command router hold within 100 um: one cluster lies within 40 um of the read
+registers, and the next three 88 to 150 um away. Closing it needs more spare logic beside the host-visible
+registers (a base change, so a new base build and manifest), not another mapping; the timing options of
+attempts 2 and 3 stay in the logic step (``--final-mux``, ``--latest``) and are off.
+
+Not run in this trial: the revision's full sign-off, its own checks but those named, the hand-off.
