@@ -101,12 +101,17 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   partition needs 57 clusters (6.1% of its cells) and the top 66 (8.0%), since registers fill the whole
   partition and the top's band (runs/spare-cells.rst). A cluster has two tie cells, one of each level,
   where the plan has one, because the flops' resets are tied high and the kit has no cell with both.
-- The metal revision's logic step chooses base nets by function, not by drive or distance, and its layout
-  step can only add spare repeaters, so taps on long base nets cost setup (-0.589 ns on the fourth base
-  build, -1.036 ns on the fifth). Its layout step holds the other nets by taking their wires off while the
-  router runs, which let two rerouted nets short to clock nets (runs/metal-revision.rst).
-- The spare tie nets join several pins of one gate, and on one to three of them per level sign-off's
-  extraction gives a network in two parts, although LVS joins every pin (runs/spare-cells.rst).
+- The metal revision misses setup after four attempts (best -0.864 ns at `top_record_value[1]`): its
+  read-back joins the base's read multiplexer, whose data reaches its registers with 0.1 to 0.3 ns to
+  spare, and only one spare cluster lies within 40 um of those registers. The logic step's two timing
+  options (a kept final mux, no late taps) made it worse on this base and are off; closing it needs more
+  spare logic beside the host-visible registers, which is a base change (runs/metal-revision.rst).
+- On one to three spare tie nets per level, sign-off's extraction gives a network in two parts, though
+  LVS joins every pin. The same shapes written in another order extract as one network, so the split
+  follows the order of the wire records: the parasitics rows are pending as `tool:` rows, and
+  `make check-wire-pieces-<level>` (geometric connectivity of the named nets) stands in. Since the
+  partition's run is then OPEN rather than PASS, the top's levels check stays open too
+  (runs/spare-cells.rst, section Split tie nets: the extraction, not the layout).
 - The metal revision's layout script repeats the base's final stage for streaming and timing rather than
   sharing it, since changing the base's final script would change the base.
 - The slicer's margin over the 2% chip-time tolerance is about 0.2% (fails at 2.3% fast with either
