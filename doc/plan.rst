@@ -535,7 +535,8 @@ sign-off and views stay as they are:
   mapped onto the spare cells' types.
 - Each patch cell takes the nearest free spare of its type. No cell is added, moved or resized, and the
   fill is untouched. A net longer than about 400 um gets a spare ``buf_4``.
-- Only the changed nets are routed, with the reserved-track obstructions in place and every other net held.
+- Only the changed nets are routed, with the reserved-track obstructions in place and every other net held
+  (its wires, vias and the router's patches stand as fixed shapes while the router runs).
   Antennas on the new nets are met by layer changes and the spare diodes. The trunk repair, the antenna
   check and the rule report then run on the revision's database.
 - The revision has its own sign-off configuration with the same limits, a frozen comparison with the base's

@@ -211,7 +211,7 @@ if {[info exists repair_locks_placement] && $repair_locks_placement} {
 } else {
   detailed_placement
 }
-optimize_mirroring
+# No optimize_mirroring here or in placement: see place.tcl.
 
 # CLOCK CELL SPACING
 space_clock_cells $clock_cell_spacing

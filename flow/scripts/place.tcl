@@ -43,7 +43,9 @@ set repair_seconds [expr {[clock seconds] - $start}]
 # DETAILED PLACEMENT
 set start [clock seconds]
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the top's clock tree stage it flipped one flop more in one build than in
+# another from the same database and thread count, and the bases then differed in 999 instances. The base
+# must rebuild exactly for its metal revisions, so neither stage mirrors.
 spare_cover_placed
 check_placement -verbose
 set detail_seconds [expr {[clock seconds] - $start}]
