@@ -235,3 +235,19 @@ registers (a base change, so a new base build and manifest), not another mapping
 attempts 2 and 3 stay in the logic step (``--final-mux``, ``--latest``) and are off.
 
 Not run in this trial: the revision's full sign-off, its own checks but those named, the hand-off.
+
+Fifth attempt: on the base that rebuilds exactly
+------------------------------------------------
+
+The base of commit f48d6d9 (no optimize_mirroring; two clean builds identical, runs/spare-cells.rst),
+``make final-upa_core_eco`` at eight threads in the first of the two builds, with the logic and layout of
+the fourth attempt. The logic step gave the same 7 flops and 38 gates (proved). The layout step's record:
+4 ``buf_4`` repeaters, no diode, 10 spare swaps, 98 nets rerouted and none of them held, placement kept,
+2 route rounds, longest revision net 1257.5 um (``net5473``), worst transition 1.150 ns, setup -0.822 ns
+at ``u_command_router.top_record_value[1]`` (TNS -1.607 ns), hold +0.183 ns. Sign-off, ``--only
+routing,frozen,equiv``: frozen passes (10 of 10), equivalence with the patched synthesis passes; routing fails on two Metal2 shorts, ``net4500`` and
+``_06917_`` with the tie net ``spare_53_low``, all three of them rerouted nets. The router ended its last
+round with these two violations, and the layout step stopped because no spare stood beside them and no
+net broke the antenna ratio; its record says ``router_violations 2``. A round that leaves router violations
+should route again or fail, which the layout step does not do yet. Setup stays where the fourth attempt left it: the cause is the base's read
+multiplexer and the spare logic beside it, not the base build.

@@ -175,3 +175,58 @@ the top's check was not run on it.
 
 Rewriting the routed wires in another order would make the extraction pass without changing the layout.
 It was not done: the flow would then be shaped to one extractor's reading order.
+
+A clean rebuild differed from the manifests
+-------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` from a clean checkout of 2805f62 with
+an empty build folder (started 01:46, stopped at 03:20 once the manifest check had failed):
+
+- ``dsi_bus``: SIGNOFF OPEN, 28 checks passed, parasitics open on its ``tool:`` row alone (the same net,
+  ``spare_29_low``); setup +0.281 ns, hold +0.078 ns. Its manifest check passed: 55,713 instances equal
+  to the committed manifest.
+- ``upa_core``: SIGNOFF FAIL, 26 checks passed. Failed: electrical, ``u_slot_scheduler.u_slot_ram.u_sram/
+  A_DOUT[8]`` drives 66.48 fF against 64 fF at the slow corner, both modes; and LVS only through its pending
+  row, under which nothing failed: LVS passes with the partition's run OPEN (it reads the partition's own
+  LVS item). Open: parasitics (``spare_3_low``, ``spare_50_low``) and levels. Setup +0.391 ns, hold
+  +0.038 ns.
+- The top's manifest check failed: 999 differences (114 moved, 58 other orientation, 368 missing, 105
+  other master, 354 extra), so the metal revision was not made and the run was stopped.
+
+The two tops were compared stage by stage. Synthesis (apart from source paths), floorplan, power grid and
+placement are identical, instance for instance. After the clock tree stage one instance differs: the flop
+``u_command_router.gen_bus[3].gen_entry[2].stored[16]`` is R0 in the fifth build and MY in the clean one;
+that stage's log is identical up to ``optimize_mirroring`` (9,129 instances mirrored against 9,130), and
+from there every later stage differs. Run three times on a database read from disk, optimize_mirroring
+gave the same result each time, so the difference depends on the state of the session, not on the input
+alone. The flow no longer calls optimize_mirroring, in placement or in the clock tree stage (commit
+f48d6d9). That changes the base, so its manifests have to be written again, from a build that a second
+clean build repeats.
+
+Sixth build: two clean builds, identical
+----------------------------------------
+
+Flow of f48d6d9 (no optimize_mirroring), ``make final-upa_core NUM_CORES=8`` in two clean checkouts side by
+side, each with an empty build folder (03:15 to 04:25). The two builds are identical: placement after
+each stage from placement to the trunks was compared instance for instance, the final DEFs have no
+difference, KLayout's layout comparison finds the final GDS of each level equal in geometry, and the
+manifests written from the first (``make manifest``) pass ``check-manifest`` on the second: 55,726 and
+65,646 instances. These manifests are now the committed ones.
+
+Figures of the first build (the flow's, and sign-off's where named):
+
+- ``dsi_bus``: 57 clusters, 1,482 spare cells (6.0% of cells, 29,165 um2), farthest register 138.2 um.
+  Setup -0.169 ns at the slow corner (sign-off's slack check, ``--only parasitics,slack,electrical,clocks``,
+  gives the same -0.16866 ns): ``u_tracker.return_sensor[0]`` to the enable of the clock gate
+  ``u_tracker.g_segment[1].u_next_gate``, through three ``buf_1`` repeaters of 0.65 to 1.01 ns; the routed
+  repair reported +0.051 ns and does not treat the gate's enable check as an endpoint. Hold +0.059 ns.
+  Electrical and clocks pass; parasitics open on its tool row (``spare_4_low``, ``spare_29_low``). The
+  rule report fails on one clock trunk piece: ``clknet_leaf_10_clk`` on Metal1 to Metal3 12.97 um from its
+  pin. Both were met in the fifth build; without mirroring they are not, and they are open.
+- ``upa_core``: 66 clusters, 1,716 spare cells (7.9%, 33,770 um2), farthest register 141.6 um. Setup
+  +0.368 ns, hold +0.045 ns (flow). Sign-off's parasitics check passes (no split tie net in this build)
+  and electrical passes (the slot table's ``A_DOUT[8]`` of the run of 2805f62 is not over its limit here).
+  The rule report is clean.
+
+Not run on this build: the rest of sign-off at either level, the own checks but the spare check and the
+rule report.

@@ -15,21 +15,29 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 Main holds the work toward release 1.3, which is **not signed off**: spare cells in the base at both
 levels, a committed manifest of the base layers, and the first metal revision of the top (`ERROR_IRQ_MASK`
 at 0x007 and `ID` 0x44534D32, as patches in eco/ on spare cells only). The released, signed-off product is
-still release 1.2 (bbdc864), described below. What stands on main, from the trial build of the base at
-commit 91dbede's flow whose manifests are committed (runs/spare-cells.rst, runs/metal-revision.rst):
+still release 1.2 (bbdc864), described below. What stands on main (runs/spare-cells.rst,
+runs/metal-revision.rst):
 
-- Both levels place, route and meet timing with their spares (flow: +0.281 and +0.242 ns setup), the
-  rule report is clean, and every register lies within 150 um of a cluster. Sign-off of the base, all
-  groups but the bench's, passes except parasitics: one or two spare tie nets per level have a split
-  extracted network, while LVS puts every pin on its net. The top's LVS also waits for a passing partition
-  run, and the top's DRC had not ended at this commit. Flat timing passes (+0.242 ns setup, +0.048 ns
-  hold).
-- The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis by its own
-  script and by sign-off's equivalence check, and its frozen comparison with the base passes (placement
-  and every base layer unchanged). Its layout misses setup by 1.036 ns, and LVS finds two shorts between
-  rerouted nets and clock nets that the layout step held. It is open after its first attempt.
-- No `make signoff` has run on main; the release 1.3 run, its records and the revised top's hand-off are
-  open. signoff/pending lists what is known to fail.
+- The base rebuilds exactly. A clean `make signoff` of 2805f62 rebuilt the partition as its manifest
+  but not the top (999 instances differed): `optimize_mirroring` had flipped one flop differently in the
+  clock tree stage. The flow no longer mirrors (f48d6d9), and two clean builds of that flow are identical
+  (DEF, GDS geometry, manifests); the committed manifests are theirs.
+- That base is not closed: the partition misses setup by 0.169 ns on a clock gate's enable in the
+  threshold tracker (sign-off's figure), and its rule report fails on one clock trunk piece 12.97 um from
+  its pin. The top meets timing in the flow (+0.368 ns setup, +0.045 ns hold), its rule report is clean,
+  and sign-off's parasitics and electrical checks pass on it. Every register lies within 150 um of a
+  spare cluster at both levels.
+- One or two spare tie nets per build get a split extracted network in sign-off while LVS joins every
+  pin; the same shapes in another record order extract whole, so the rows are pending as `tool:` rows and
+  `make check-wire-pieces-<level>` stands in. In the clean run of 2805f62 the partition was otherwise
+  signed off OPEN (28 checks passed), and the top's LVS passes with the partition's run OPEN.
+- The metal revision's logic (7 flops and 38 gates) is proved equal to the patched synthesis, and its
+  frozen comparison passes. Holding the router's patches as obstructions cleared the first trial's two
+  shorts on the fifth base; on the exact base the router left two other shorts at a spare tie net, which
+  the layout step does not yet treat as a failure. Setup is missed after four attempts (best -0.864 ns;
+  -0.822 ns on the exact base): the read-back joins the base's read multiplexer close to its registers,
+  and closing it needs more spare logic beside the host-visible registers, a base change.
+- No `make signoff` has passed on main; release 1.3 is open. signoff/pending lists what is known to fail.
 
 Both levels are **signed off by the sign-off command** in release 1.2: `signoff run` gives SIGNOFF PASS on
 `dsi_bus` (29 checks) and on `upa_core` (30 checks, the partition's verdict included). The top is now
@@ -73,8 +81,9 @@ from that run unless the row names another. The record is in [runs/release-1.2.r
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
 | Antennas | no violation | none at either level | `signoff run` (antenna) |
 | Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
-| Spare cells (release 1.3, trial) | every register within 150 um of a cluster, about 3% of cells | partition 57 clusters, 1,482 cells (6.1% of cells, 29,165 um2), farthest register 137.5 um; top 66 clusters, 1,716 cells (8.0%, 33,770 um2), 144.2 um; not met: the 3% share (see weaknesses) | `make check-spares-dsi_bus check-spares-upa_core`, fifth build |
-| Metal revision (release 1.3, trial) | spare cells only, placement and base layers frozen, sign-off at the same limits | 7 flops and 38 gates plus 9 repeaters and 1 diode, 108 nets rerouted and no held net; frozen and equivalence pass; setup -1.036 ns and two shorts: not met | `signoff run signoff/upa_core_eco.toml`, runs/metal-revision.rst |
+| Spare cells (release 1.3, trial) | every register within 150 um of a cluster, about 3% of cells | partition 57 clusters, 1,482 cells (6.0% of cells, 29,165 um2), farthest register 138.2 um; top 66 clusters, 1,716 cells (7.9%, 33,770 um2), 141.6 um; not met: the 3% share (see weaknesses) | `make check-spares-dsi_bus check-spares-upa_core`, build of f48d6d9 |
+| Base rebuilt exactly (release 1.3) | the manifest of the base layers | two clean builds of f48d6d9 identical (55,726 and 65,646 instances, DEF and GDS geometry); met for that flow. The clean run of 2805f62 differed at the top (999 instances) | `make check-manifest`, runs/spare-cells.rst |
+| Metal revision (release 1.3, trial) | spare cells only, placement and base layers frozen, sign-off at the same limits | 7 flops and 38 gates plus 4 repeaters, 98 nets rerouted and no held net; frozen and equivalence pass; setup -0.822 ns and 2 shorts on the exact base (best setup of four attempts on the fifth base -0.864 ns, no short): not met | `signoff run signoff/upa_core_eco.toml --only routing,frozen,equiv`, runs/metal-revision.rst |
 
 ## RTL freeze
 
@@ -106,6 +115,9 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   spare, and only one spare cluster lies within 40 um of those registers. The logic step's two timing
   options (a kept final mux, no late taps) made it worse on this base and are off; closing it needs more
   spare logic beside the host-visible registers, which is a base change (runs/metal-revision.rst).
+- The metal revision's layout step ends its routing rounds once no spare swap or diode is left to try, even
+  when the router still reports violations (two shorts on the exact base); it records them but does not
+  fail or route again.
 - On one to three spare tie nets per level, sign-off's extraction gives a network in two parts, though
   LVS joins every pin. The same shapes written in another order extract as one network, so the split
   follows the order of the wire records: the parasitics rows are pending as `tool:` rows, and
@@ -177,7 +189,8 @@ partition's flow through placement with the floorplan check, the SPEF stitcher's
 then on `upa_core`, builds the hand-off views with their checks and the integration trial, and runs the
 project's own checks: flat timing across the hierarchy, the boundary paths of the partition views against
 flat timing, the equivalence proof of the event merger, scan shift through every chain, the four-state
-reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan checks and the rule report,
+reset check, the echo-latency proof, the TM2.bR spacing check, the floorplan checks, the spare check, the
+geometric connectivity of the nets that sign-off's extraction splits (`check-wire-pieces-*`) and the rule report,
 each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` the sign-off's;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout, with 8 flow threads and 7 sign-off
 threads, release 1.0 took 80 minutes on this machine and 148 minutes on another machine of this kind,
@@ -191,7 +204,9 @@ at the typical corner.
 
 Every stage that synthesizes, places or routes runs at **eight threads** (`FLOW_THREADS` in
 flow/Makefile.flow), whatever `NUM_CORES` says, since placement and routing differ between thread counts
-and the metal revision needs the released base rebuilt exactly. `make manifest` writes the base manifests
+and the metal revision needs the released base rebuilt exactly. For the same reason neither placement nor
+the clock tree stage calls `optimize_mirroring`, which once flipped one flop differently between two
+builds of the same flow. `make manifest` writes the base manifests
 in signoff/manifest from the final databases, and `make check-manifest` compares a rebuilt base with them.
 The metal revision: `make eco-sources synth-upa_core_eco eco-patch final-upa_core_eco`, then
 `rules-upa_core_eco`, `signoff-upa_core_eco` and the `-eco` checks in scripts/Makefile.eco.
