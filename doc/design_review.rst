@@ -273,7 +273,8 @@ because the runs showed it did not route.
      - Only the changed nets are routed, on the database with the obstructions in place and every other
        net held; then the trunk repair, the antenna check and the rule report on the revision's database.
      - Rule report on the revised top; nets rerouted counted by the frozen comparison against the patch's
-       nets.
+       nets. Seen so far: no held net rerouted in five attempts; held patches of the router now stand as
+       obstructions, which cleared two shorts to held clock nets (runs/metal-revision.rst).
    * - H3
      - A spare input has about 0.24 um2 of gate, so a new net of more than about 240 um of Metal2 or
        Metal3 breaks the antenna ratio before its driver joins, and the flow's only repair adds diodes,
@@ -290,7 +291,10 @@ because the runs showed it did not route.
      - A committed manifest of each level's base layers (master, place and orientation of every instance,
        fillers, diodes and spares included); a rebuilt base that differs stops the revision; every
        synthesis, placement and routing stage runs at eight threads.
-     - Manifest check in the release run; its bad case (one filler moved by a site) fails.
+     - Manifest check in the release run; its bad case (one filler moved by a site) fails. Seen so far:
+       the clean run of 2805f62 differed from the fifth build's top manifest (optimize_mirroring, which
+       the flow has dropped since); two clean builds of f48d6d9 are identical and pass each other's
+       manifest (runs/spare-cells.rst). No release run has passed it yet.
    * - H5
      - Clusters of two flops, one multiplexer and x1 gates cannot carry seven host-written flops with hold
        multiplexers, a decode, seven masking terms, an OR tree and read-back: the patch spreads over six or

@@ -618,3 +618,47 @@ not reach.
      - 0 in routing; LVS 2 shorts
      - base's
      - metal-revision.rst
+   * - clean run of 2805f62 (release run, stopped)
+     - 2805f62
+     - both
+     - sign-off of both bases; top manifest differs
+     - +0.281 / +0.391 (sign-off)
+     - 0
+     - +0.078 / +0.038
+     - -
+     - 0 (sign-off DRC); top electrical A_DOUT[8] 66.48 fF
+     - base's
+     - spare-cells.rst
+   * - metal revision, attempts 2 to 4 (fifth base)
+     - d7e6f53
+     - ``upa_core_eco``
+     - layout; routing check on attempt 4
+     - -1.889 / -1.509 / -0.864 (flow)
+     - -11.038 / -6.268 / -1.726
+     - +0.191 (flow, attempt 4)
+     - -
+     - 0 in routing (attempt 4)
+     - base's
+     - metal-revision.rst
+   * - spare base, sixth build (two clean builds, identical)
+     - f48d6d9
+     - both
+     - final
+     - -0.169 / +0.368
+     - -0.19 / 0
+     - +0.059 / +0.045
+     - -
+     - partition rule report: 1 trunk piece
+     - -
+     - spare-cells.rst
+   * - metal revision, attempt 5 (sixth base)
+     - f48d6d9
+     - ``upa_core_eco``
+     - layout; routing, frozen, equiv
+     - -0.822 (flow)
+     - -1.607
+     - +0.183 (flow)
+     - -
+     - 2 shorts in routing
+     - base's
+     - metal-revision.rst
