@@ -234,7 +234,10 @@ registers, and the next three 88 to 150 um away. Closing it needs more spare log
 registers (a base change, so a new base build and manifest), not another mapping; the timing options of
 attempts 2 and 3 stay in the logic step (``--final-mux``, ``--latest``) and are off.
 
-Not run in this trial: the revision's full sign-off, its own checks but those named, the hand-off.
+Own checks on the fourth attempt's folder: the rule report is clean (clock trunks, reserved tracks,
+padding), scan shift passes (12 chains, 19,950 flops), the TopMetal2 check and the four-state reset
+check pass. Not run in this trial: the revision's full sign-off, flat timing, the boundary check, the
+hand-off.
 
 Fifth attempt: on the base that rebuilds exactly
 ------------------------------------------------
