@@ -202,8 +202,12 @@ if {[info exists cts_slew_margin]} {
   set design_options [list -slew_margin $cts_slew_margin -cap_margin $cts_slew_margin]
 }
 repair_design {*}$design_options
+if {[keep_spare_flops] > 0} {
+  repair_design {*}$design_options
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05 {*}$hold_options
+keep_spare_flops
 set repair_seconds [expr {[clock seconds] - $start}]
 
 if {[info exists repair_locks_placement] && $repair_locks_placement} {

@@ -8,6 +8,59 @@ proc placement_snapshot {} {
   return $placed
 }
 
+# SPARE FLOPS KEEP THEIR RECIPE
+# Scan chains are stitched row by row, so a spare flop at the end of a row can feed the next register of
+# its chain from far away (spare_33_flop0 of the top fed spare_21_flop0 1.1 mm west, past a memory), and
+# a repair then upsized it, so that its cluster no longer held the recipe that a metal change counts on.
+# Spare flops can't be dont_touch, since the tree builder connects their clocks (ODB-0370). A spare flop
+# that a repair has resized goes back to the recipe's flop, and a buffer beside it drives its scan link,
+# which later repairs may size or split like any other net. The caller repairs the design again when
+# this returns more than zero.
+proc keep_spare_flops {} {
+  source $::env(FLOW_DIR)/scripts/spare_recipe.tcl
+  set flop_master ""
+  foreach {kind master_name count} $spare_recipe {
+    if {$kind eq "flop"} {
+      set flop_master $master_name
+    }
+  }
+  set master [[ord::get_db] findMaster $flop_master]
+  if {$flop_master eq "" || $master eq "NULL"} {
+    error "spares: the recipe has no flop master"
+  }
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_\d+_flop\d+$} $name] || [[$inst getMaster] getName] eq $flop_master} {
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    set driver [get_pins $name/Q]
+    set net [get_nets -of_objects $driver]
+    set loads {}
+    if {$net ne ""} {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend loads $pin
+        }
+      }
+    }
+    if {[llength $loads] > 0} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      # The tool appends a number to the names that it is given.
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_link_$name -net_name scan_link_${name}_net
+    }
+    # The cell goes back after the buffer is in: a buffer inserted after the swap met an inconsistent
+    # parasitics estimate (EST-0104).
+    replace_cell $name $flop_master
+    puts "spare flop $name: $from back to $flop_master, a buffer on its scan link to [llength $loads] loads"
+    incr restored
+  }
+  return $restored
+}
+
 # LEGALIZATION OF REPAIRED CELLS
 # Legalization with padding at this density displaced cells beside the new buffers by up to 76 um, which
 # undid the repair on the paths through them. Cells that the repair left alone are locked meanwhile, so
@@ -197,11 +250,15 @@ proc repair_routed {spef setup_margin hold_margin slew_margin drc_report} {
   global_route -congestion_iterations 50
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  if {[keep_spare_flops] > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
   # Buffer removal crashed this repair (signal 11 in the removal's slew estimate) on a clock gate's enable
   # path, so a routed repair keeps the buffers that it finds.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_gate_enables $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  keep_spare_flops
 
   legalize_repaired $placed
   global_route -end_incremental

@@ -1,19 +1,54 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-read_db $level_dir/6_2_route.odb
+# ROUNDS
+# The detailed router reroutes neighbours of the nets that a round changes, and one such net came out
+# over its capacitance limit (the top's slot table A_DOUT[19], 64.66 fF against 64, after a round that
+# buffered another net). So the stage runs in rounds, each in a session of its own, since the wires are
+# extracted in a session of their own after each detailed route: a round reads the stage's last
+# database, and buffers the nets that the extracted wires put over a transition or capacitance limit and
+# the nets over the antenna ratio. The stage ends with a round that finds nothing to change, or after
+# eco_rounds rounds with a last check of its own, whose findings stay in eco_rounds.rpt for sign-off to
+# judge.
+set eco_rounds 3
+if {![info exists ::env(ECO_ROUND)]} {
+  set rounds_report [open $reports_dir/eco_rounds.rpt w]
+  set clean 0
+  for {set round 0} {$round <= $eco_rounds && !$clean} {incr round} {
+    file delete $reports_dir/eco_round.rpt
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_CHECK_ONLY) [expr {$round == $eco_rounds}]
+    exec openroad -no_init -exit -threads $::env(FLOW_THREADS) [info script] >@ stdout 2>@ stderr
+    set channel [open $reports_dir/eco_round.rpt r]
+    set line [string trim [read $channel]]
+    close $channel
+    if {![regexp {^round (\d+) slew_cap_nets (\d+) antenna_nets (\d+)$} $line -> done nets antennas] || $done != $round} {
+      error "ECO round $round: unparsed round report '$line'"
+    }
+    puts $rounds_report $line
+    set clean [expr {$nets == 0 && $antennas == 0}]
+  }
+  puts $rounds_report [expr {$clean ? "clean" : "left after $eco_rounds rounds"}]
+  close $rounds_report
+  puts [exec cat $reports_dir/eco_rounds.rpt]
+  exit
+}
+set eco_round $::env(ECO_ROUND)
+set eco_input [expr {$eco_round == 0 ? "6_2_route.odb" : "6_3_eco.odb"}]
+
+read_db $level_dir/$eco_input
 read_views 0
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scripts/eco.tcl
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
-# SLEW ON EXTRACTED WIRES
+# SLEW AND CAPACITANCE ON EXTRACTED WIRES
 # The route stage repairs slew on global-route estimates of the nets that it changed, and a few of those
 # nets came out of detailed routing over the SDC's transition limit (an o21ai_1 at 1.53 ns on 0.1 pF in
-# the partition). A buffer goes in at the driver of every net that the extracted wires put over the
-# limit, and drives the net's loads.
+# the partition). A buffer goes in at the driver of every net that the extracted wires put over a
+# transition or capacitance limit, and drives the net's loads.
 # The extraction runs in a session of its own: the detailed router can't read the wires back after it
 # in the same session (DRT-1010, non-orthogonal wire).
-set ::env(EXTRACT_INPUT) 6_2_route.odb
+set ::env(EXTRACT_INPUT) $eco_input
 set ::env(EXTRACT_SPEF) 6_3_eco.spef
 exec openroad -no_init -exit -threads $::env(FLOW_THREADS) $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
 source $::env(FLOW_DIR)/scripts/corner_rc.tcl
@@ -21,7 +56,8 @@ read_corner_spef $level_dir/6_3_eco.spef
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-report_check_types -max_slew -violators > $reports_dir/eco_slew.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_slew.rpt
+file copy -force $reports_dir/eco_slew.rpt $reports_dir/eco_slew_round$eco_round.rpt
 set slow_nets [dict create]
 set channel [open $reports_dir/eco_slew.rpt r]
 foreach line [split [read $channel] \n] {
@@ -32,14 +68,23 @@ foreach line [split [read $channel] \n] {
     }
   } elseif {[regexp {VIOLATED} $line]} {
     close $channel
-    error "unparsed slew line: $line"
+    error "unparsed slew or capacitance line: $line"
   }
 }
 close $channel
 set antenna_nets [check_antennas]
+set channel [open $reports_dir/eco_round.rpt w]
+puts $channel "round $eco_round slew_cap_nets [dict size $slow_nets] antenna_nets $antenna_nets"
+close $channel
 if {[dict size $slow_nets] == 0 && $antenna_nets == 0} {
   puts "no ECO needed"
-  write_db $level_dir/6_3_eco.odb
+  if {$eco_round == 0} {
+    write_db $level_dir/6_3_eco.odb
+  }
+  exit
+}
+if {$::env(ECO_CHECK_ONLY)} {
+  puts "ECO round $eco_round: [dict size $slow_nets] nets over a transition or capacitance limit and $antenna_nets over the antenna ratio are left"
   exit
 }
 
@@ -73,7 +118,7 @@ dict for {net_name sta_net} $slow_nets {
   # The tool appends a number to the names that it is given.
   set inserted [insert_buffer -buffer_cell $eco_slew_buffer -net $sta_net -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_slew_$index -net_name eco_slew_${index}_net]
+    -buffer_name eco_slew_${eco_round}_$index -net_name eco_slew_${eco_round}_${index}_net]
   set name [get_full_name $inserted]
   lappend changed $net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name/X]]]
   puts "slew buffer $name ($eco_slew_buffer) after [get_full_name $driver] on $net_name"

@@ -40,16 +40,21 @@ if {$failed} {
 # A level whose wiring fills its routing area skips this round, since the incremental route then takes
 # longer than the rest of the stage; its timing is met with margin at the clock tree.
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/scripts/eco.tcl
 set start [clock seconds]
 if {![info exists grt_repair] || $grt_repair} {
   # Routed wire adds slew over the estimate, notably at the memories' 0.6 ns input limit.
   repair_design -slew_margin 20 -cap_margin 20
+  if {[keep_spare_flops] > 0} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   set hold_margin 0.05
   if {[info exists grt_hold_margin]} {
     set hold_margin $grt_hold_margin
   }
   repair_timing -hold -hold_margin $hold_margin
+  keep_spare_flops
   global_route -start_incremental
   detailed_placement
 
