@@ -175,9 +175,6 @@ module slicer_port_tests;
   task automatic start(input int chip_samples, input int bit_cycles);
     running = 1;
     frame.delete();
-    received.delete();
-    rx_fall.delete();
-    tx_fall.delete();
     // The reset changes between clock edges, since on the netlist the flops' clock comes later than clk.
     rst_n = 1'b1;
     cycles(2);
@@ -187,6 +184,10 @@ module slicer_port_tests;
     @(negedge clk);
     rst_n = 1'b1;
     cycles(16);
+    // Messages and enable edges count from here, so that an enable that the reset clears is no frame's end.
+    received.delete();
+    rx_fall.delete();
+    tx_fall.delete();
     send(msg_reg_write(PR_CHIP_SAMPLES, chip_samples));
     send(msg_reg_write(PR_BIT_CYCLES, bit_cycles));
 
