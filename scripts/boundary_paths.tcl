@@ -89,9 +89,11 @@ if {[info exists ::env(BOUNDARY_KIND)]} {
   read_sdc $sdc
 
   # WORST SLACK THROUGH EACH PARTITION PIN
-  # Register to register only, so port paths and paths from one copy to another are left out. Where every
-  # path through a pin is of that kind, the slack at the pin (flat, at its driver or loads inside the copy)
-  # is the answer. Other pins take a search of their own.
+  # Register to register only, so port paths and paths from one copy to another are left out. At an input,
+  # where every path through it is of that kind, the slack at the pin (flat, at its loads inside the copy)
+  # is the answer. Outputs, and inputs with other paths, take a search of their own: the timer's slack at
+  # an output pin is a vertex figure, and behind a hold buffer it read 0.394 ns at a view's u_bus1/up_valid
+  # (fast corner, build of 4002e77) where the one path through the pin had 0.260 ns, and flat timing 0.255.
   set copy_pattern "^([join [full_names $copies] |])/"
   set top_clock_pins {}
   foreach pin [all_registers -clock_pins] {
@@ -119,7 +121,7 @@ if {[info exists ::env(BOUNDARY_KIND)]} {
       if {[get_property $pin direction] eq "output"} {
         set way out
         set others [get_fanout -from $pin -flat -endpoints_only]
-        set pure [expr {$kind eq "views" || [llength $inside] == 1}]
+        set pure 0
       } else {
         set way in
         set others [get_fanin -to $pin -flat -startpoints_only]
