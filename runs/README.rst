@@ -684,3 +684,14 @@ not reach.
      - 0 / 0 in routing
      - 476,944 (``dsi_bus``)
      - partition-repairs.rst
+   * - partition repairs, second layout, clean build from 4002e77
+     - f0dac4b
+     - both
+     - sign-off, both SIGNOFF PASS
+     - +0.289 / +0.184
+     - 0 / 0
+     - +0.070 / +0.050
+     - -
+     - 0 / 0 in routing
+     - 476,944 (``dsi_bus``)
+     - partition-repairs.rst

@@ -231,4 +231,68 @@ The own checks of ``make signoff`` ran on this layout. They pass, except:
 - the bad case of flat timing, which stopped with ``unsupported object type Port`` since 5e4d553 (a port
   among the unannotated drivers). Mended at 32027e3; the case then fails as intended (setup WNS -0.951 ns).
 
-Not run: a clean ``make signoff`` of the final commit from start to end, and ``signoff run --release``.
+Not run on this layout: a clean ``make signoff`` from start to end, and ``signoff run --release``.
+
+Second layout: both levels signed off
+-------------------------------------
+
+Three causes were found and mended after the sign-offs above.
+
+- The ``window_end`` miss on the netlists came from the slicer harness. It cleared its lists of
+  ``rx_enable`` and ``tx_enable`` falls before it reset the partition, and from a random or all-ones start
+  state ``tx_enable`` was high and fell at that reset. The harness took that fall for the end of command A
+  and sent A's response about 4,000 cycles before A: a probe of the netlist's registers in sign-off's own
+  gate-level build of the final netlist of 2fe280f showed ``u_link.sample`` at ``LEVEL_ONE`` and the
+  baseline rising while the bus was meant to be idle (cycle 4,114, seed 1). RTL runs from random states
+  had started with ``tx_enable`` low. On that netlist, the harness of 440f0de fails (6 mismatches, seed 1);
+  with the lists cleared after the reset, and without the reset from 1 ns of 787fe82, seeds 1 to 3 and
+  all-ones pass, as they do with the harness of 787fe82. The harness now does both.
+- The top's spare flop ``spare_33_flop0`` feeds the next register of its scan chain 1.1 mm away, at the
+  end of a row past a memory, and the clock-tree stage's repair upsized it. Spare flops can't be
+  dont_touch, since the tree builder connects their clocks. After ``repair_design`` and after hold repair
+  in the clock-tree, global-route and routed repairs, a resized spare flop now goes back to the recipe's
+  master, and a buffer beside it drives its scan link; ``repair_design`` runs again if one was found.
+- The ECO stage's own detailed route reroutes neighbours of the nets it changes, and took the slot
+  table's ``A_DOUT[19]`` over its capacitance limit. The stage now runs in rounds, each in a session of its
+  own that extracts the round's input. A round buffers the nets over a transition or a capacitance limit
+  (before, transition only) and the nets over the antenna ratio, and the stage ends with a round that finds
+  nothing, or after three rounds with a round that only checks; ``reports/eco_rounds.rpt`` lists them.
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` then ran once from start to end, in a
+fresh checkout with an empty build folder, started at 4002e77. Before its sign-off began, the checkout
+was brought to f0dac4b, which changes only the slicer harness and signoff/pending, neither of them an
+input of a flow stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flow
+     - Sign-off
+   * - ``dsi_bus``
+     - ECO round 0: one antenna diode; round 1: nothing left. No spare flop resized.
+     - SIGNOFF PASS, 29 checks: setup +0.289 ns, hold +0.070 ns, power 23.43 mW, IR 0.074%, gatesim 20
+       of 20. The same figures as the layout of 2fe280f.
+   * - ``upa_core``
+     - ``spare_33_flop0`` went back from ``sdfrbpq_2`` at the clock-tree stage. ECO round 0: one slew
+       buffer; round 1: nothing left.
+     - SIGNOFF PASS, 30 checks, the partition's verdict included: setup +0.184 ns (the host FIFO
+       memory's ``A_MEN``, from ``u_host_fifo.free_words[2]``), hold +0.050 ns, power 114.26 mW, IR
+       0.204%, electrical 19 of 19, gatesim 20 of 20.
+
+The top's setup slack fell from +0.428 ns on the layout of 2fe280f to +0.184 ns. Its clock-tree stage
+differed from that layout's only by the spare flop's master and buffer, and every later stage started
+from that result; the paths of the two layouts were not compared further. runs/signoff.csv holds the
+record of this run.
+
+The own checks of ``make signoff`` all passed in that run (both spare checks among them, and flat timing
+at +0.184 ns setup and +0.027 ns hold), except the boundary check, on one pin: ``hold fast
+u_bus1/up_valid +0.138 ns``. The check took a view's output slack from the timer's slack property at the
+pin, 0.394 ns (fall; 0.417 rise), while ``report_checks -through`` that pin finds one path, through the
+top's hold buffer ``hold9391`` to ``u_event_merger.link_valid[1]``, at 0.260 ns with the views and 0.255 ns
+flat. The other three copies' ``up_valid``, with no hold buffer on them, read the same by property and by
+path. The check now searches the paths through every output at both levels (4ec0268). Run again on the
+same build it passes, the views at most 0.014 ns above flat on any pin (input setup at the slow corner),
+and its bad case (the views of release 1.0) still fails.
+
+Not run on this layout: ``signoff run --release``.

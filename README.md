@@ -12,45 +12,41 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 
 ## Status
 
-Main holds a repair of the partition `dsi_bus` and a new layout of both levels. The released, signed-off
-product is still release 1.2 (bbdc864), described below. What stands on main (runs/partition-repairs.rst):
+Main holds a repair of the partition `dsi_bus` and a new layout of both levels, and both levels are
+**signed off by the sign-off command** on it: `signoff run` gives SIGNOFF PASS on `dsi_bus` (29 checks)
+and on `upa_core` (30 checks, the partition's verdict included). That comes from one
+`make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`, run from start to end in a fresh
+checkout with an empty build folder, started at 4002e77; before its sign-off began the checkout was
+brought to f0dac4b, which changes only the slicer harness and signoff/pending, neither an input of a flow
+stage. The released product is still release 1.2 (bbdc864), described below; no release was made from
+main, and `signoff run --release` was not run on it. What stands on main (runs/partition-repairs.rst):
 
 - Three partition defects are mended, each with a bench run that fails on the RTL before the mend and
   passes after it. The command window closes, and the slicer's baseline moves again, only at the end of a
   response's last chip (`test=window_end`). A message behind a `SLOT` waits until the `SLOT`'s window
   starts are applied (`test=slot_order`). The slicer decodes clean frames 2% fast and slow with runs of 12
-  equal chips at every `CHIP_SAMPLES` swept from 4 to 20 (`test=slicer_drift`).
+  equal chips at every `CHIP_SAMPLES` swept from 4 to 8, 12 and 20 (`test=slicer_drift`).
 - In test mode `rst_n` changes only while both clocks are stopped (doc/integration.rst, Resets), and the
   shift constraints of both levels give that rule as the reason for its exception.
 - The interface, the plan and the integration notes were corrected where they said what the design does
   not do, and now state the rules that a reader had to guess.
-- Both levels were laid out again by one `make signoff NUM_CORES=8 SIGNOFF_CORES=7`, started in a
-  checkout with an empty build folder at 273e85b. Four faults of the flow showed on the way and were
-  mended, each time resuming from the stage that changed: clock gate enables left to the routed repair,
-  clock cells left under a Metal4 strap, a second repair round that stopped in the resizer, and diodes
-  placed far from their gate. The sign-off and the own checks ran at 2fe280f, whose flow stages had the
-  same inputs. That run was made without `--record`, so its record check failed at both levels; the
-  sign-off of each level was then run again with `--record` on the same layout (runs/signoff.csv).
-- Neither level is signed off. The partition is OPEN: 28 checks pass (setup +0.289 ns, hold +0.070 ns,
-  antenna, DRC, LVS, IR 0.074%, power 23.4 mW) and gatesim stays open, since the port harness's
-  `window_end` run fails on both netlists from random and all-ones start states while it passes from
-  zeros and in RTL simulation; the cause has not been found. The top fails its electrical check on one
-  memory output, the slot table's `A_DOUT[19]` with 64.66 fF against 64, and its levels check follows the
-  partition. The top's gatesim failed every run in that sign-off, because the harness copies of the
-  partition, RTL in the top's gate-level bench, ran their first clock cycles out of reset with random
-  start states; the harnesses now hold it in reset, and the top's second sign-off (with `--record`, at
-  787fe82) passes gatesim, 20 of 20, and is SIGNOFF OPEN: 28 checks pass, and the electrical and levels
-  checks stay open on their listed rows. Sign-off's record of both levels (runs/signoff.csv) comes from
-  these second runs.
-- `make signoff`'s own checks pass on this layout (hand-off views and integration trial, flat timing
-  +0.289 ns setup and +0.047 ns hold, boundary paths, merger equivalence, scan shift through every chain,
-  the four-state reset check, the echo latency proof, TM2 spacing, wire pieces, the partition's spare
-  check, the rule report), except two. The top's spare check fails: a repair upsized the spare flop
-  `spare_33_flop0` to `sdfrbpq_2`, since the spare flops are not dont_touch. The bad case of flat timing
-  stopped on a port (mended since, at 32027e3, and seen to fail as intended).
+- Flow changes for this layout: clock gate enables are repaired on the routed wires, clock cells leave the
+  columns under Metal4 straps, a routed repair round that stops before changing anything is dropped,
+  antenna diodes go beside the violating gate, a resized spare flop goes back to the recipe's master with
+  a buffer on its scan link, and the ECO stage repeats its round, buffering transition, capacitance and
+  antenna violations on extracted wires, until a round finds nothing.
+- `make signoff`'s own checks on this layout: every one passes (hand-off views and integration trial,
+  flat timing +0.184 ns setup and +0.027 ns hold, merger equivalence, scan shift through every chain, the
+  four-state reset check, the echo latency proof, TM2 spacing, the spare checks of both levels, wire
+  pieces, floorplans, rule reports and every bad case) except the boundary check, which failed in that run
+  on one pin, `u_bus1/up_valid` (hold at the fast corner, views +0.138 ns above flat). The check read the
+  timer's slack property at the view's output pin (0.394 ns) where the one path through it has 0.260 ns,
+  against 0.255 ns flat; it now searches an output's paths at both levels (4ec0268), and run again on the same build it passes,
+  the views at most 0.014 ns above flat on any boundary pin, with its bad case still failing.
 - Release 1.3 is deferred. Its spare cells stay in the base flow at both levels, but its metal revision
   (eco/) was made on the base of f48d6d9 and is outside `make signoff` and CI; at 0245fce `make signoff`
-  runs it (see Building and testing). signoff/pending lists what is known to fail.
+  runs it (see Building and testing). signoff/pending lists what is known to fail: only the metal
+  revision's rows and the deferred release.
 
 Both levels are **signed off by the sign-off command** in release 1.2: `signoff run` gives SIGNOFF PASS on
 `dsi_bus` (29 checks) and on `upa_core` (30 checks, the partition's verdict included). The top is now
@@ -67,34 +63,35 @@ of such nets as one network (runs/flat-timing.rst, section Both sides of a net a
 edge).
 
 Release 1.2 is commit bbdc864. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran once,
-from start to end, in a clean checkout of that commit with an empty build folder. Every figure below comes
-from that run unless the row names another. The record is in [runs/release-1.2.rst](runs/release-1.2.rst)
+from start to end, in a clean checkout of that commit with an empty build folder. The figures below come
+from the build of main described under Status (flow at 4002e77, sign-off at f0dac4b) unless the row
+names another. Release 1.2's record is in [runs/release-1.2.rst](runs/release-1.2.rst)
 (earlier releases in runs/release-1.1.rst and runs/release-1.0.rst), and the run records in
 [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.289 ns, hold +0.070 ns, both modes (release 1.2: +0.118 ns, the reset's recovery, and +0.065 ns) | `signoff run` on `dsi_bus`, sign-off of 2fe280f |
-| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.428 ns, hold +0.047 ns, both modes (release 1.2: +0.567 ns and +0.049 ns) | `signoff run` on `upa_core`, sign-off of 2fe280f |
+| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.289 ns, hold +0.070 ns, both modes (release 1.2: +0.118 ns, the reset's recovery, and +0.065 ns) | `signoff run` on `dsi_bus` |
+| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.184 ns (the host FIFO memory's `A_MEN`), hold +0.050 ns, both modes (release 1.2: +0.567 ns and +0.049 ns) | `signoff run` on `upa_core` |
 | Transceiver ports | 3.1 ns in and out | met (port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
 | Sync and interrupt ports | 3.9 ns | met | `signoff run` (slack, sdc) |
 | SPI ports | 45 ns against `spi_sck` | met | `signoff run` (slack, sdc) |
-| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.518 ns, hold +0.046 ns (fast corner, both modes), both sides of each net across a partition's edge read as one network; met. Partition views within 0.016 ns of it on every register-to-register boundary pin (tolerance 0.030 ns); met | `make check-flat-timing check-boundary-paths` |
-| Data transition | at most 1.5 ns on every net, every mode | set in every SDC of both levels and met: worst 1.496 ns in the partition (`u_tracker.level3[6]`), 1.344 ns at the top; the partition's ECO stage put in one slew buffer | `signoff run` (electrical) |
+| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.184 ns, hold +0.027 ns (fast corner, both modes), both sides of each net across a partition's edge read as one network; met. Partition views at most 0.014 ns above it on every register-to-register boundary pin (tolerance 0.030 ns); met on the second run of the check, at 4ec0268 (see Status) | `make check-flat-timing check-boundary-paths` |
+| Data transition | at most 1.5 ns on every net, every mode | set in every SDC of both levels and met (19 of 19 electrical items at each level); the top's worst 1.420 ns (`_13330_/A`); the top's ECO stage put in one slew buffer | `signoff run` (electrical) |
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
 | Throughput | 8 cycles per sample | 8.000 on every bus | `bench_cycles_per_sample` |
 | Slicer tolerance | 2% chip-time error, runs of 12 equal chips | reset filter, runs of 10 to 12: no frame lost at 2% fast or slow at `CHIP_SAMPLES` 4 to 8 (120 frames per run length and side), 12 (60) and 20 (30); at 31 (20 frames), 5 lost 2% slow with runs of 10, the same without the count correction; 9 to 11, 13 to 19 and 21 to 30 not run | bench `test=slicer`, `test=slicer_drift` (`+drift_first=4 +drift_last=31 +drift_frames=N` for the sweep) |
-| Static IR drop | 1.5% per level (3% per rail) | partition 0.074%, top 0.204% | `signoff run` (ir), sign-off of 2fe280f |
-| Partition size | about 16,000 cells | 16,897 logic cells, 18,309 synthesized (release 1.2: 16,436 and 17,768; the spare cells and the repairs add the rest) | `signoff run` on `dsi_bus`, sign-off of 2fe280f |
-| Whole design | about 77,000 placed cells | 79,493 by sign-off's count, buffers and ties aside (11,905 at the top and 16,897 in each partition); 121,037 placed instances with the clock trees, buffers, diodes and spares (21,453 at the top, 24,896 in each partition) | `signoff run` (size, placed cells) at both levels, sign-off of 2fe280f |
+| Static IR drop | 1.5% per level (3% per rail) | partition 0.074%, top 0.204% | `signoff run` (ir) |
+| Partition size | about 16,000 cells | 16,897 logic cells, 18,309 synthesized (release 1.2: 16,436 and 17,768; the spare cells and the repairs add the rest) | `signoff run` on `dsi_bus` |
+| Whole design | about 77,000 placed cells | 79,493 by sign-off's count, buffers and ties aside (11,905 at the top and 16,897 in each partition); 121,038 placed instances with the clock trees, buffers, diodes and spares (21,454 at the top, 24,896 in each partition) | `signoff run` (size, placed cells) at both levels |
 | Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
 | Top outline | 3847.20 by at most 1249.92 um; locked ceiling 5,383,926 um2 | 3847.20 by 1249.92 um (4,808,692 um2); band 40.5% used placed, 47.6% routed (release 1.1: 24.0% and 28.1%); 1233.12 um routed as a trial, but the slot table's `A_DOUT[31]` drives 65.98 fF against 64 fF there | runs/top-floorplan.rst, `scripts/band_utilization.tcl` |
-| Manufacturability rules | rule report clean | clean at both levels in the build of 2fe280f: clock trunks (53 and 23 um of trunk wire below Metal4, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
+| Manufacturability rules | rule report clean | clean at both levels: clock trunks (53 um of trunk wire below Metal4 in the partition, 19 um at the top, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
 | Antennas | no violation | none at either level | `signoff run` (antenna) |
 | Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
-| Spare cells (release 1.3) | every register within 150 um of a cluster, about 3% of cells | partition 60 clusters, 1,560 cells (30,700 um2); top 65 clusters, 1,690 cells (33,258 um2); not met: the 3% share (see weaknesses) | flow's spare report, build of 2fe280f |
+| Spare cells (release 1.3) | every register within 150 um of a cluster, about 3% of cells | partition 60 clusters, 1,560 cells (30,700 um2); top 65 clusters, 1,690 cells (33,258 um2); not met: the 3% share (see weaknesses) | flow's spare report and `make check-spares-<level>` |
 | Base rebuilt exactly (release 1.3) | the manifest of the base layers | two clean builds of f48d6d9 identical (55,726 and 65,646 instances, DEF and GDS geometry); met for that flow. The clean run of 2805f62 differed at the top (999 instances) | `make check-manifest`, runs/spare-cells.rst |
 | Metal revision (release 1.3, trial) | spare cells only, placement and base layers frozen, sign-off at the same limits | 7 flops and 38 gates plus 4 repeaters, 98 nets rerouted and no held net; frozen and equivalence pass; setup -0.822 ns and 2 shorts on the exact base (best setup of four attempts on the fifth base -0.864 ns, no short): not met | `signoff run signoff/upa_core_eco.toml --only routing,frozen,equiv`, runs/metal-revision.rst |
 
@@ -122,17 +119,22 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
 - The port harnesses hold their own copies of the partition in the bench. Sign-off's clock probe keeps the
   line of the last copy that it reports, so both harness clocks run for the first 16 cycles of every run;
   without that, a harness copy whose clock never ran hid the period of the others and the power check
-  failed. The bench's runs now take 57 to 98 s in all, against the 40 s that sign-off notes, which makes
-  gatesim and mutants slower (CI took 56 to 65 minutes on a loaded machine).
-- The spare flops are not dont_touch, since they sit in the scan chains, and a repair can resize them: in
-  the build of 2fe280f `spare_33_flop0` at the top became `sdfrbpq_2`, against the recipe's `sdfrbpq_1`,
-  and the top's spare check fails on it.
+  failed. The bench's runs took 65 to 78 s in all in the sign-off and CI runs of f0dac4b, against the 40 s
+  that sign-off notes, which makes gatesim and mutants slower (a CI run at 6 cores beside a layout run
+  took 49 minutes).
+- The scan chains are stitched row by row, so a chain's link from the end of one row to the next can be
+  long: at the top, spare flop `spare_33_flop0` feeds `spare_21_flop0` 1.1 mm away, past a memory. Spare
+  flops can't be dont_touch (the tree builder connects their clocks), so a repair resized that one; the
+  flow now returns a resized spare flop to the recipe's master and buffers its link. The stitch itself
+  is unchanged.
 - The routed repair's second round stopped once in the resizer's first estimate (RSZ-0074) and is now
-  dropped when it stops before changing anything; the partition of 2fe280f has one repair round.
-- The slot table's outputs have no driver of their own at the top. `A_DOUT[19]` drives 201 um of wire to
-  one `mux2_1`; sign-off measured 64.66 fF against 64 in the build of 2fe280f, and the flow 64.7 fF on
-  its final database. The routed database that the ECO stage reads had no capacitance violation, so the
-  pin went over the limit in that stage's own routing; the ECO stage repairs only slew and antennas.
+  dropped when it stops before changing anything; in the build of 4002e77 the partition's second round
+  stopped so again and was dropped.
+- The memories' outputs have no driver of their own. In the build of 2fe280f the slot table's `A_DOUT[19]`
+  (201 um of wire to one `mux2_1`) went over its 64 fF limit in the ECO stage's own routing, which
+  reroutes the neighbours of the nets it changes. The ECO stage now repeats its round, with capacitance
+  among what it buffers, until a round finds nothing; in the build of 4002e77 the top's second round
+  found nothing, and no memory output was over its limit.
 
 - The plan's spare share of about 3% does not hold with every register within 150 um of a cluster: the
   partition needs 57 clusters (6.1% of its cells) and the top 66 (8.0%), since registers fill the whole
@@ -146,12 +148,12 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
 - The metal revision's layout step ends its routing rounds once no spare swap or diode is left to try, even
   when the router still reports violations (two shorts on the exact base); it records them but does not
   fail or route again.
-- On one to three spare tie nets per level, sign-off's extraction gives a network in two parts, though
-  LVS joins every pin. The same shapes written in another order extract as one network, so the split
-  follows the order of the wire records: the parasitics rows are pending as `tool:` rows, and
-  `make check-wire-pieces-<level>` (geometric connectivity of the named nets) stands in. Since the
-  partition's run is then OPEN rather than PASS, the top's levels check stays open too
-  (runs/spare-cells.rst, section Split tie nets: the extraction, not the layout).
+- In the builds of release 1.3's base, sign-off's extraction gave one to three spare tie nets per level as
+  a network in two parts, though LVS joined every pin; the same shapes written in another order
+  extracted as one network, so the split follows the order of the wire records (runs/spare-cells.rst,
+  section Split tie nets: the extraction, not the layout). In the build of 4002e77 the parasitics check
+  passes at both levels; `make check-wire-pieces-<level>` (geometric connectivity of the nets that the
+  parasitics check names) still runs, and named none.
 - The metal revision's layout script repeats the base's final stage for streaming and timing rather than
   sharing it, since changing the base's final script would change the base.
 - At `CHIP_SAMPLES` 4 the slicer meets the 2% chip-time tolerance only because an edge of three changing
@@ -172,8 +174,6 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   reset ends, which lasts 8 cycles at least (Partition ports). The bench lists them beside its tests
   (runs/mutants.rst).
 - The slicer's first filter sample after reset has no reset value; no frame can be running then.
-- The bench's seven runs take about 28 s in all, but simulated cycles fell only 5%; on a loaded machine
-  the total can pass the 40 s that sign-off notes.
 - The partition's timing views hold tables over clock and data slew with the derates in, and agree with
   flat timing within 0.016 ns on every register-to-register boundary pin (`make check-boundary-paths`).
   Port paths through partition pins, scan paths between copies, the shift mode and the typical corner
