@@ -80,10 +80,9 @@ At ``CHIP_SAMPLES`` 4 and 5 the decision falls on the first sample after the edg
 changed on three samples or more advances the count by one sample, so the next decision comes one
 sample early. With the reset filter such an edge ends about one sample later in its chip than a shorter
 one, and without the correction a long run of equal chips 2% fast can lose its last decision.
-The slicer decodes clean frames whose chip time is within 2% of ``CHIP_SAMPLES``, from 4 to at least
-20, provided no more than 12 equal chips follow each other. At 31 the port runs lose frames with a run
-of 10 equal chips 2% slow, with or without that correction, and the cause has not been found. At exactly
-the stated chip time the run length does not matter. The exact decision point is the implementation's
+The slicer decodes clean frames whose chip time is within 2% of ``CHIP_SAMPLES``, at every
+``CHIP_SAMPLES`` from 4 to 31, provided no more than 12 equal chips follow each other. At exactly the
+stated chip time the run length does not matter. The exact decision point is the implementation's
 choice, and the bench checks decoded frames, not chip timing.
 
 The decoder checks the start pair, turns chip triples into symbols and assembles the frame that the

@@ -296,3 +296,22 @@ same build it passes, the views at most 0.014 ns above flat on any pin (input se
 and its bad case (the views of release 1.0) still fails.
 
 Not run on this layout: ``signoff run --release``.
+
+Slicer drift at CHIP_SAMPLES 31: the harness's window
+-----------------------------------------------------
+
+The loss at ``CHIP_SAMPLES`` 31 (5 of 20 frames, runs of 10, 2% slow) came from the drift harness. It
+set ``PDCM_CYCLES`` to the frame's length at the stated chip time plus 1,000 cycles, while a frame 2% slow
+that starts up to 320 cycles after the broadcast ends up to 490 cycles later than that at 31. The window
+then closed inside the frame, the harness read ``PDCM_ERRORS`` and sent the next ``SLOT``, and the
+partition's broadcast started while the sensor's frame was still on the bus. A probe of the harness
+showed each frame of that batch ending 250 to 490 cycles after ``rx_enable`` fell and the next
+``tx_enable`` rising about 75 cycles after it; from frame 15 on, ``PDCM_ERRORS`` rose once per frame. The
+window now covers the frame at the batch's chip time from its latest start, with 1,000 cycles to spare.
+At ``CHIP_SAMPLES`` 8 and below the old window already covered it, so the sweep of 4 to 8 stands.
+
+With that harness the RTL bench swept ``CHIP_SAMPLES`` 9 to 31, runs of 10, 11 and 12, 2% fast and slow,
+20 frames each (``+test=slicer_drift +drift_first=N +drift_last=N +drift_frames=20 +watchdog=20000000``,
+one run per value): no frame lost, and every run ends BENCH PASS. The bench's own ``slicer_drift`` and
+``window_end`` runs pass with it. This harness came after the sign-offs above, which ran the one of
+f0dac4b; only the drift runs' window differs.

@@ -345,7 +345,9 @@ module slicer_port_tests;
     logic [31:0] previous;
     int          frame_cycles;
     failures = 0;
-    frame_cycles = chip_samples * 32 * 59;
+    // The window covers the frame at this chip time from its latest start (320 cycles after the broadcast)
+    // with 1,000 cycles to spare, so that the next broadcast never starts while a frame is on the bus.
+    frame_cycles = int'($ceil(real'(chip_samples * 32 * 59) * scale)) + 320;
     start(chip_samples, 16);
     send(msg_reg_write(PR_PDCM_WORDS, 4));
     send(msg_reg_write(PR_PDCM_CYCLES, frame_cycles + 1000));
