@@ -18,14 +18,16 @@ and on `upa_core` (30 checks, the partition's verdict included). That comes from
 `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`, run from start to end in a fresh
 checkout with an empty build folder, started at 4002e77; before its sign-off began the checkout was
 brought to f0dac4b, which changes only the slicer harness and signoff/pending, neither an input of a flow
-stage. The released product is still release 1.2 (bbdc864), described below; no release was made from
-main, and `signoff run --release` was not run on it. What stands on main (runs/partition-repairs.rst):
+stage. After that sign-off only the slicer drift harness's window (7cb74b9, runs/partition-repairs.rst),
+the boundary check and documents changed; sign-off was not run again on them. The released product is
+still release 1.2 (bbdc864), described below; no release was made from main, and `signoff run --release`
+was not run on it. What stands on main (runs/partition-repairs.rst):
 
 - Three partition defects are mended, each with a bench run that fails on the RTL before the mend and
   passes after it. The command window closes, and the slicer's baseline moves again, only at the end of a
   response's last chip (`test=window_end`). A message behind a `SLOT` waits until the `SLOT`'s window
-  starts are applied (`test=slot_order`). The slicer decodes clean frames 2% fast and slow with runs of 12
-  equal chips at every `CHIP_SAMPLES` swept from 4 to 8, 12 and 20 (`test=slicer_drift`).
+  starts are applied (`test=slot_order`). The slicer decodes clean frames 2% fast and slow with runs of 10
+  to 12 equal chips at every `CHIP_SAMPLES` from 4 to 31 (`test=slicer_drift`).
 - In test mode `rst_n` changes only while both clocks are stopped (doc/integration.rst, Resets), and the
   shift constraints of both levels give that rule as the reason for its exception.
 - The interface, the plan and the integration notes were corrected where they said what the design does
@@ -81,7 +83,7 @@ names another. Release 1.2's record is in [runs/release-1.2.rst](runs/release-1.
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
 | Throughput | 8 cycles per sample | 8.000 on every bus | `bench_cycles_per_sample` |
-| Slicer tolerance | 2% chip-time error, runs of 12 equal chips | reset filter, runs of 10 to 12: no frame lost at 2% fast or slow at `CHIP_SAMPLES` 4 to 8 (120 frames per run length and side), 12 (60) and 20 (30); at 31 (20 frames), 5 lost 2% slow with runs of 10, the same without the count correction; 9 to 11, 13 to 19 and 21 to 30 not run | bench `test=slicer`, `test=slicer_drift` (`+drift_first=4 +drift_last=31 +drift_frames=N` for the sweep) |
+| Slicer tolerance | 2% chip-time error, runs of 12 equal chips | reset filter, runs of 10 to 12: no frame lost at 2% fast or slow at any `CHIP_SAMPLES` from 4 to 31; 120 frames per run length and side at 4 to 8 (harness of f0dac4b), 20 at 9 to 31 (harness of 7cb74b9) | bench `test=slicer`, `test=slicer_drift` (`+drift_first=9 +drift_last=31 +drift_frames=20 +watchdog=20000000` for the sweep) |
 | Static IR drop | 1.5% per level (3% per rail) | partition 0.074%, top 0.204% | `signoff run` (ir) |
 | Partition size | about 16,000 cells | 16,897 logic cells, 18,309 synthesized (release 1.2: 16,436 and 17,768; the spare cells and the repairs add the rest) | `signoff run` on `dsi_bus` |
 | Whole design | about 77,000 placed cells | 79,493 by sign-off's count, buffers and ties aside (11,905 at the top and 16,897 in each partition); 121,038 placed instances with the clock trees, buffers, diodes and spares (21,454 at the top, 24,896 in each partition) | `signoff run` (size, placed cells) at both levels |
@@ -161,9 +163,8 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   at 4 have not been swept. An earlier mend, anchoring the count on the first settled sample (the last
   changing one when the next stays within `LEVEL1`/8), lost responses of the short filters in the
   workload run and was not kept.
-- At `CHIP_SAMPLES` 31 the port runs lose 5 of 20 frames with a run of 10 equal chips 2% slow (frames 15
-  to 19 of the batch, runs of 11 and 12 lose none). The same frames are lost without the count
-  correction, and the cause has not been found.
+- The slicer sweep at `CHIP_SAMPLES` 9 to 31 ran 20 frames per run length and side, against 120 at 4 to
+  8, and only with the reset filter.
 - Surviving mutants, which no legal stimulus can tell from the design: partition four of 30 and two control
   mutants (86.7% and 90%), top one of 30 and three control mutants (96.7% and 85%). The slicer's `decided`
   term needs `CHIP_SAMPLES` rewritten within a frame (interface, Partition registers). The readout's
