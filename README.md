@@ -43,8 +43,9 @@ was not run on it. What stands on main (runs/partition-repairs.rst):
   pieces, floorplans, rule reports and every bad case) except the boundary check, which failed in that run
   on one pin, `u_bus1/up_valid` (hold at the fast corner, views +0.138 ns above flat). The check read the
   timer's slack property at the view's output pin (0.394 ns) where the one path through it has 0.260 ns,
-  against 0.255 ns flat; it now searches an output's paths at both levels (4ec0268), and run again on the same build it passes,
-  the views at most 0.014 ns above flat on any boundary pin, with its bad case still failing.
+  against 0.255 ns flat; it now searches an output's paths at both levels (4ec0268), and run again on
+  the same build it passes, the views at most 0.014 ns above flat on any boundary pin, with its bad case
+  still failing.
 - Release 1.3 is deferred. Its spare cells stay in the base flow at both levels, but its metal revision
   (eco/) was made on the base of f48d6d9 and is outside `make signoff` and CI; at 0245fce `make signoff`
   runs it (see Building and testing). signoff/pending lists what is known to fail: only the metal
