@@ -227,8 +227,9 @@ each with its bad case. `NUM_CORES` sets the flow's threads and `SIGNOFF_CORES` 
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. From a clean checkout, with 8 flow threads and 7 sign-off
 threads, release 1.0 took 80 minutes on this machine and 148 minutes on another machine of this kind,
 release 1.1 94 and 107 minutes here, and release 1.2 119 minutes from an empty build folder (at 546b4c1
-and again at bbdc864), beside a CI dry run for part of the time, so expect 80 to 150 minutes. The SDC's 1.5 ns transition limit covers every
-net, clock nets included, and sign-off's electrical check measures it at every corner and mode; the SDC
+and again at bbdc864), beside a CI dry run for part of the time, and the build of 4002e77 on main 154
+minutes, beside a CI dry run and other simulations, so expect 80 to 160 minutes. The SDC's 1.5 ns
+transition limit covers every net, clock nets included, and sign-off's electrical check measures it at every corner and mode; the SDC
 sets no separate clock-path limit (`-clock_path`), and sign-off's clock check holds clock pins to 150 ps
 at the typical corner.
 
