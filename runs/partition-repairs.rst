@@ -314,4 +314,7 @@ With that harness the RTL bench swept ``CHIP_SAMPLES`` 9 to 31, runs of 10, 11 a
 20 frames each (``+test=slicer_drift +drift_first=N +drift_last=N +drift_frames=20 +watchdog=20000000``,
 one run per value): no frame lost, and every run ends BENCH PASS. The bench's own ``slicer_drift`` and
 ``window_end`` runs pass with it. This harness came after the sign-offs above, which ran the one of
-f0dac4b; only the drift runs' window differs.
+f0dac4b; only the drift runs' window differs. On the same layout at 153ebfe, ``signoff run --only
+lock,design,bench,rtl,coverage,gatesim,mutants,power`` (each level with its own ``--out``) passed those
+eight checks at both levels, gatesim 20 of 20 and mutants 2 of 2 at each; the run is SIGNOFF PARTIAL, as
+every run with ``--only`` is.

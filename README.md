@@ -19,7 +19,9 @@ and on `upa_core` (30 checks, the partition's verdict included). That comes from
 checkout with an empty build folder, started at 4002e77; before its sign-off began the checkout was
 brought to f0dac4b, which changes only the slicer harness and signoff/pending, neither an input of a flow
 stage. After that sign-off only the slicer drift harness's window (7cb74b9, runs/partition-repairs.rst),
-the boundary check and documents changed; sign-off was not run again on them. The released product is
+the boundary check and documents changed. On the same layout at 153ebfe, `signoff run --only
+lock,design,bench,rtl,coverage,gatesim,mutants,power` passed those eight checks at both levels (SIGNOFF
+PARTIAL, as every run with `--only` is); the other checks were not run again. The released product is
 still release 1.2 (bbdc864), described below; no release was made from main, and `signoff run --release`
 was not run on it. What stands on main (runs/partition-repairs.rst):
 
