@@ -775,9 +775,10 @@ Response frames (sensor to master)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sensor answers by current modulation in three levels, chips 0, 1 and 2. A frame is a start pair of
-chips (2, then 0) followed by symbols of three chips each, and the bus then returns to chip 0. Symbol s
-(4 bits) is sent as the three base-3 digits of s + 5, most significant first, so the values 5 to 20
-are used and a chip triple outside them is a symbol error. The chip time is ``CHIP_SAMPLES`` filter
+chips (2, then 0) followed by symbols of three chips each, and the bus then returns to chip 0 for at
+least one chip before the next frame starts. Symbol s (4 bits) is sent as the three base-3 digits of
+s + 5, most significant first, so the values 5 to 20 are used and a chip triple outside them is a
+symbol error. The chip time is ``CHIP_SAMPLES`` filter
 output samples (32 cycles each).
 
 .. list-table::
