@@ -12,9 +12,10 @@ include scripts/Makefile.eco
 
 # CI
 # The function checks of both levels, the partition through global placement with its floorplan check,
-# the SPEF stitcher's bad case, and the early constraint checks of both levels.
+# the SPEF stitcher's and the strict antenna check's bad cases, and the early constraint checks of both
+# levels.
 ci: lock function-dsi_bus function-upa_core check-floorplan-dsi_bus check-floorplan-case check-floorplan-pins-case \
-  check-case-stitch_spef_unparsed early-dsi_bus \
+  check-case-stitch_spef_unparsed check-case-antennas_plate early-dsi_bus \
   early-upa_core
 
 lock:
@@ -47,7 +48,8 @@ pictures:
 
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on the partition and then the top, hands the top
-# over, and runs the project's own checks. The partition's sign-off runs while the top is built. Every
+# over, and runs the project's own checks. The partition's sign-off and its strict antenna check run while
+# the top is built, and the top's strict antenna check beside its sign-off. Every
 # step runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_CORES ?= $(NUM_CORES)
@@ -61,12 +63,18 @@ signoff:
 	done; \
 	signoff run signoff/dsi_bus.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_DIR)/dsi_bus.log 2>&1 & partition=$$!; \
+	$(MAKE) check-antennas-dsi_bus > $(SIGNOFF_DIR)/antennas_dsi_bus.log 2>&1 & partition_antennas=$$!; \
 	for step in final-upa_core rules-upa_core; do \
 	  $(MAKE) $$step || status=1; \
 	done; \
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_DIR)/dsi_bus.log; \
+	$(MAKE) check-antennas-upa_core > $(SIGNOFF_DIR)/antennas_upa_core.log 2>&1 & top_antennas=$$!; \
 	signoff run signoff/upa_core.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$partition_antennas || status=1; \
+	cat $(SIGNOFF_DIR)/antennas_dsi_bus.log; \
+	wait $$top_antennas || status=1; \
+	cat $(SIGNOFF_DIR)/antennas_upa_core.log; \
 	$(MAKE) handoff || status=1; \
 	for step in check-views integration-trial handoff-cases \
 	    check-flat-timing check-boundary-paths check-merger \

@@ -261,6 +261,9 @@ proc repair_routed {spef setup_margin hold_margin slew_margin drc_report} {
   keep_spare_flops
 
   legalize_repaired $placed
+  # A buffer that the repair put after a hardened block's output gets its diode.
+  uplevel #0 [list source $::env(FLOW_DIR)/scripts/block_diodes.tcl]
+  protect_block_pins $::reports_dir/block_diodes.rpt
   global_route -end_incremental
   if {[info exists route_antenna_margin] && [check_antennas] > 0} {
     repair_antennas_in_place -ratio_margin $route_antenna_margin

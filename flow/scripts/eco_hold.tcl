@@ -126,6 +126,9 @@ dict for {net_name sta_net} $slow_nets {
 }
 
 legalize_repaired $placed
+# A slew buffer after a hardened block's output gets its diode, and its net is routed again.
+source $::env(FLOW_DIR)/scripts/block_diodes.tcl
+lappend changed {*}[protect_block_pins $reports_dir/block_diodes.rpt]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -66,6 +66,15 @@ if {![info exists grt_repair] || $grt_repair} {
 }
 set repair_seconds [expr {[clock seconds] - $start}]
 
+# DIODES AT HARDENED BLOCKS
+# After the repair, so that a buffer that it put after a block's output has its diode too.
+source $::env(FLOW_DIR)/scripts/eco.tcl
+source $::env(FLOW_DIR)/scripts/block_diodes.tcl
+file delete $reports_dir/block_diodes.rpt
+global_route -start_incremental
+protect_block_pins $reports_dir/block_diodes.rpt
+global_route -end_incremental
+
 # ANTENNAS
 # The detailed router lengthens nets and moves long runs between layers, so diodes go in with a wide margin
 # below the ratio limit. The repair shifts cells beside its diodes, which undid timing repair on their

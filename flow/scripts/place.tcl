@@ -12,6 +12,13 @@ source $platform_dir/fastroute.tcl
 # legalization below.
 set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
 
+# DIODES AT HARDENED BLOCKS' INPUTS
+# Locked beside each block's input pins, so that global placement leaves room for them there.
+source $::env(FLOW_DIR)/scripts/eco.tcl
+source $::env(FLOW_DIR)/scripts/block_diodes.tcl
+file delete $reports_dir/block_diodes.rpt
+protect_block_pins $reports_dir/block_diodes.rpt pins
+
 # GLOBAL PLACEMENT
 set start [clock seconds]
 global_placement -density $place_density -timing_driven -routability_driven
@@ -40,9 +47,18 @@ remove_dead_buffers
 check_spare_ties
 set repair_seconds [expr {[clock seconds] - $start}]
 
+# DIODES AT CELLS THAT HARDENED BLOCKS DRIVE
+# Each is locked beside its target before detailed placement, which legalizes the other cells around it.
+protect_block_pins $reports_dir/block_diodes.rpt target
+
 # DETAILED PLACEMENT
 set start [clock seconds]
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match block_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 # No optimize_mirroring: in the top's clock tree stage it flipped one flop more in one build than in
 # another from the same database and thread count, and the bases then differed in 999 instances. The base
 # must rebuild exactly for its metal revisions, so neither stage mirrors.
