@@ -210,6 +210,13 @@ block: ``ANTENNAGATEAREA`` on inputs (0.18 um2 for a port buffer, up to 2.90 um2
 the pin, so no port net reaches a partition pin directly. The wire between pin and buffer is not given
 as a partial metal area.
 
+An output's ``ANTENNADIFFAREA`` is its buffer's drain, which an antenna checker that reads the LEF counts
+on every layer, although inside the block it may join the pin only through a higher metal than the one
+on which the chip's wire meets the pin. Inside the block, every input of a memory or partition and every
+cell input that one drives has a diode of its own beside it for that reason (the plan, section Antennas at
+hardened blocks); the chip can protect the wires into this block's inputs and the gates that its outputs
+drive in the same way.
+
 Supplies and straps
 -------------------
 

@@ -491,6 +491,21 @@ at the slow corner against the 8.695 ns period. A read is answered two cycles af
      - top
      - records for the host
 
+Antennas at hardened blocks
+---------------------------
+
+The flow's antenna check and repair see a memory or a partition only through its LEF, which gives no
+metal inside the block and counts a driver's diffusion whatever layer joins it to the pin. In the GDS, a
+gate whose wire reaches a block's output pin is unprotected on each layer below the one through which
+the driver inside joins that pin, and an input pin adds the block's own wire to the net. So every signal
+input pin of a memory or partition, and every cell input that a memory or partition drives, has an
+``sg13g2_antennanp`` of its own on its net, within 40 um (``flow/scripts/block_diodes.tcl``): the pins'
+diodes are locked beside the pins before global placement, the loads' diodes beside the loads before
+detailed placement, and global route, the routed repair and the ECO stage add one wherever a repair has
+put a buffer after a block's output. ``make check-antennas-<level>`` runs the kit's antenna deck on the
+level's GDS, edited so that diffusion protects a gate only from the metal that joins it; an item up to a
+ratio of 220 against the limit of 200 stands and is listed, any other fails.
+
 Spare cells and the metal revision
 ----------------------------------
 

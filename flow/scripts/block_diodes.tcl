@@ -72,10 +72,13 @@ proc point_outside_block {inst point obstacles} {
 
 # Each target as {net point label kind}: the pin's centre in database units, or for a block's pin the point
 # outside the block across from it. With kinds "pins", only the blocks' input pins, whose places are known
-# before the cells are placed.
-proc block_diode_targets {{kinds {pins loads}}} {
+# before the cells are placed. Without "clock", a block's clock pin is left out: the clock tree builder's
+# latency balancing crashed (signal 11 in dbITerm::getNet) on a diode on a memory's clock net, so those
+# diodes go in only once the tree is built.
+proc block_diode_targets {{kinds {pins loads clock}}} {
   global block_diode_master
   set obstacles [block_obstacles]
+  set clock_nets [expr {"clock" in $kinds ? {} : [clock_tree_nets]}]
   set targets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -83,7 +86,8 @@ proc block_diode_targets {{kinds {pins loads}}} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}
+          || ("clock" ni $kinds && ([$net getSigType] eq "CLOCK" || [dict exists $clock_nets $net]))} {
         continue
       }
       if {[$iterm isInputSignal] && "pins" in $kinds} {
@@ -105,7 +109,7 @@ proc block_diode_targets {{kinds {pins loads}}} {
 }
 
 # Targets without a diode on their net within reach.
-proc block_diode_misses {{kinds {pins loads}}} {
+proc block_diode_misses {{kinds {pins loads clock}}} {
   global block_diode_master block_diode_reach
   set reach [ord::microns_to_dbu $block_diode_reach]
   set misses {}
@@ -257,7 +261,7 @@ proc block_diode_obstacle_rows {} {
 }
 
 # Adds the missing diodes and returns the nets that gained one. At placement (modes pins, before global
-# placement, and target, before detailed placement), each diode takes the nearest place to its target
+# placement, and target, before detailed placement, neither on a clock net), each diode takes the nearest place to its target
 # that no block, halo, blockage, fixed cell or other diode holds, and is LOCKED there, so that the
 # caller's placement puts the other cells around it; the caller sets the diodes PLACED again. Diodes for
 # the blocks' input pins so go in before global placement, which then leaves room for them beside the
@@ -284,7 +288,7 @@ proc protect_block_pins {{report ""} {mode search}} {
     incr index
   }
   set rehomed [rehome_block_diodes]
-  set kinds [expr {$mode eq "pins" ? "pins" : {pins loads}}]
+  set kinds [dict get {pins pins target {pins loads} search {pins loads clock}} $mode]
   set targets [llength [block_diode_targets $kinds]]
   set misses [block_diode_misses $kinds]
   set rows [expr {$mode in {pins target} ? [block_diode_obstacle_rows] : [row_occupancy]}]
