@@ -22,6 +22,9 @@ command -v klayout > /dev/null || fail "klayout is not installed"
 deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || fail "no antenna deck in the kit at $deck_dir"
 mkdir -p "$work"
+# klayout resolves a relative report path against the input's folder: every path is made absolute.
+gds=$(realpath "$gds") work=$(realpath "$work")
+[ -n "$odb" ] && odb=$(realpath "$odb")
 rm -f "$work"/antenna.lyrdb "$work"/items.tsv "$work"/named.tsv "$work"/antenna.rpt
 
 # The strict copy, each edit checked: a kit deck that has changed stops the check.
@@ -40,6 +43,7 @@ timeout "${ANTENNA_TIMEOUT:-5400}" klayout -b -r "$work/strict.drc" -rd input="$
 status=$?
 [ $status -eq 124 ] && fail "the deck timed out after ${ANTENNA_TIMEOUT:-5400} s (see $work/klayout.log)"
 [ $status -eq 0 ] || fail "klayout exited with $status (see $work/klayout.log)"
+grep -q "^ERROR" "$work/klayout.log" && fail "klayout reported an error (see $work/klayout.log)"
 grep -q "Executing rule Ant.i" "$work/klayout.log" || fail "the deck did not reach its last rule (see $work/klayout.log)"
 echo "antenna deck: $(( $(date +%s) - start )) s"
 
