@@ -209,9 +209,12 @@ proc block_diode_place {rows x y width reach} {
 
 # A diode put in for a block's input pin carries the pin's name, and follows the pin to its net when a
 # buffer has been put in before the pin since (the memories' input drivers go in after global placement).
+# On a tied pin, repair_tie_fanout gives the diode a tie cell of its own; that tie cell drives nothing once
+# the diode has followed its pin, and it goes with its net. Returns {diodes_moved tie_cells_removed}.
 proc rehome_block_diodes {} {
   set block [ord::get_db_block]
   set moved 0
+  set ties_removed 0
   foreach inst [$block getInsts] {
     if {![string match block_diode_* [$inst getName]]} {
       continue
@@ -231,13 +234,24 @@ proc rehome_block_diodes {} {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       continue
     }
-    if {[$diode_pin getNet] ne [$pin getNet]} {
+    set old_net [$diode_pin getNet]
+    if {$old_net ne [$pin getNet]} {
       $diode_pin disconnect
       $diode_pin connect [$pin getNet]
       incr moved
+      if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set driver_inst [$driver getInst]
+        if {[regexp {^sg13g2_tie(lo|hi)$} [[$driver_inst getMaster] getName]]} {
+          $driver disconnect
+          odb::dbInst_destroy $driver_inst
+          odb::dbNet_destroy $old_net
+          incr ties_removed
+        }
+      }
     }
   }
-  return $moved
+  return [list $moved $ties_removed]
 }
 
 # Rows that hold only what a diode may never overlap at placement, when the other cells are not yet
@@ -287,7 +301,7 @@ proc protect_block_pins {{report ""} {mode search}} {
   while {[$block findInst block_diode_$index] ne "NULL"} {
     incr index
   }
-  set rehomed [rehome_block_diodes]
+  lassign [rehome_block_diodes] rehomed ties_removed
   set kinds [dict get {pins pins target {pins loads} search {pins loads clock}} $mode]
   set targets [llength [block_diode_targets $kinds]]
   set misses [block_diode_misses $kinds]
@@ -336,7 +350,7 @@ proc protect_block_pins {{report ""} {mode search}} {
   }
   global_connect
   if {$mode in {pins target}} {
-    set line "block diodes: targets $targets moved_to_their_pins $rehomed added $added without_place [llength $far] locked for legalization"
+    set line "block diodes: targets $targets moved_to_their_pins $rehomed tie_cells_removed $ties_removed added $added without_place [llength $far] locked for legalization"
   } else {
     if {$added > 0} {
       set kept [placement_snapshot]
@@ -345,7 +359,7 @@ proc protect_block_pins {{report ""} {mode search}} {
       }
       legalize_repaired $kept
     }
-    set line "block diodes: targets $targets moved_to_their_pins $rehomed added $added without_place [llength $far] logic_cells_displaced [dict size $displaced] unprotected [llength [block_diode_misses]]"
+    set line "block diodes: targets $targets moved_to_their_pins $rehomed tie_cells_removed $ties_removed added $added without_place [llength $far] logic_cells_displaced [dict size $displaced] unprotected [llength [block_diode_misses]]"
   }
   puts $line
   if {$report ne ""} {
