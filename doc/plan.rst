@@ -502,7 +502,8 @@ input pin of a memory or partition, and every cell input that a memory or partit
 ``sg13g2_antennanp`` of its own on its net, within 40 um (``flow/scripts/block_diodes.tcl``): the pins'
 diodes are locked beside the pins before global placement, the loads' diodes beside the loads before
 detailed placement, and global route, the routed repair and the ECO stage add one wherever a repair has
-put a buffer after a block's output. ``make check-antennas-<level>`` runs the kit's antenna deck on the
+put a buffer after a block's output. Clock pins get theirs from global route on, once the clock tree is
+built, and a tied pin's diode shares the pin's tie cell. ``make check-antennas-<level>`` runs the kit's antenna deck on the
 level's GDS, edited so that diffusion protects a gate only from the metal that joins it; an item up to a
 ratio of 220 against the limit of 200 stands and is listed, any other fails.
 
