@@ -695,3 +695,25 @@ not reach.
      - 0 / 0 in routing
      - 476,944 (``dsi_bus``)
      - partition-repairs.rst
+   * - antennas at hardened blocks, build of 9ced575
+     - 9ced575
+     - both
+     - sign-off; ``dsi_bus`` PASS, ``upa_core`` FAIL on parasitics (split tie nets)
+     - +0.315 / +0.144
+     - 0 / 0
+     - +0.071 / +0.048
+     - -
+     - 0 / 0 in routing
+     - 480,070 (``dsi_bus``)
+     - block-diodes.rst
+   * - antennas at hardened blocks, build of 56fcb8d
+     - 56fcb8d
+     - both
+     - sign-off, both SIGNOFF OPEN (a tool row and the levels row)
+     - +0.472 / +0.454
+     - 0 / 0
+     - +0.097 / +0.042
+     - -
+     - 0 / 0 in routing
+     - 478,590 (``dsi_bus``)
+     - block-diodes.rst

@@ -12,18 +12,39 @@ merger and host FIFO, with two more SRAMs: ten in all. The plan and specificatio
 
 ## Status
 
-Main holds a repair of the partition `dsi_bus` and a new layout of both levels, and both levels are
-**signed off by the sign-off command** on it: `signoff run` gives SIGNOFF PASS on `dsi_bus` (29 checks)
-and on `upa_core` (30 checks, the partition's verdict included). That comes from one
-`make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`, run from start to end in a fresh
-checkout with an empty build folder, started at 4002e77; before its sign-off began the checkout was
-brought to f0dac4b, which changes only the slicer harness and signoff/pending, neither an input of a flow
-stage. After that sign-off only the slicer drift harness's window (7cb74b9, runs/partition-repairs.rst),
-the boundary check and documents changed. On the same layout at 153ebfe, `signoff run --only
-lock,design,bench,rtl,coverage,gatesim,mutants,power` passed those eight checks at both levels (SIGNOFF
-PARTIAL, as every run with `--only` is); the other checks were not run again. The released product is
-still release 1.2 (bbdc864), described below; no release was made from main, and `signoff run --release`
-was not run on it. What stands on main (runs/partition-repairs.rst):
+Main holds antenna diodes at every hardened block (doc/plan.rst, section Antennas at hardened blocks) on
+top of the partition repairs below, and a new layout of both levels made with them. That layout is **not
+signed off**: in the build of 56fcb8d (`make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`
+in a fresh checkout, reusing the synthesis and floorplan of the build of 9ced575, which neither commit
+changed), `signoff run` gives SIGNOFF OPEN on `dsi_bus` (28 checks pass; open: parasitics) and on
+`upa_core` (29 pass; open: levels). The partition's one open item is a pending row that starts with
+'tool:': sign-off's extraction leaves the spare tie net `spare_4_low` in parts, while its LVS joins every
+pin and `make check-wire-pieces-dsi_bus`, which stands in, finds the net one piece (45 pins, 79
+segments, 72 vias). The top's levels check takes only PASS from the partition, and the top's own
+parasitics check passes. Both sign-off runs were made again on the same build after the pending rows
+were written, since sign-off reads them at its start; their figures are the ones given here, and
+runs/signoff.csv holds them.
+
+The project's strict antenna check of the GDS (`make check-antennas-<level>`, the kit's antenna deck with
+diffusion counted only from the metal that joins it) passes at both levels on that build: the top's GDS,
+with the four partitions and the memories, has no item, and the partition's GDS alone has two hold
+buffers on input ports at ratios 201.1 and 200.6 against 200, which stand as the check allows up to 220.
+On the layout that main held before (the build of c59e987) the same check fails the top on four output
+buffers behind the partitions' `trx_rx_enable` at 275.0 to 277.1 on Metal4, which sign-off's antenna
+check, reading the partitions through their LEF, passed (runs/block-diodes.rst). That earlier layout,
+of 4002e77 with sign-off at f0dac4b, is the last one with SIGNOFF PASS at both levels.
+
+`make signoff`'s own checks on the build of 56fcb8d all pass: hand-off views and integration trial, flat
+timing (+0.454 ns setup, +0.037 ns hold), boundary paths (views at most 0.022 ns above flat), merger
+equivalence, scan shift through every chain, the four-state reset check, the echo latency proof, TM2
+spacing, the spare checks, wire pieces at both levels, floorplans, rule reports, strict antennas and
+every bad case. One bad case, `scan_shift_cut_enable`, passed in that run instead of failing: its victim
+flop's scan predecessor is also its data source in this stitch, so the flop shifts alike with its
+enable low. The case now takes the first flop from the same place whose scan and data inputs differ,
+and fails as it should; the other bad cases were run again after it and fail as they should.
+
+The released product is still release 1.2 (bbdc864), described below; no release was made from main,
+and `signoff run --release` was not run on it. What stands on main (runs/partition-repairs.rst):
 
 - Three partition defects are mended, each with a bench run that fails on the RTL before the mend and
   passes after it. The command window closes, and the slicer's baseline moves again, only at the end of a
@@ -39,19 +60,10 @@ was not run on it. What stands on main (runs/partition-repairs.rst):
   antenna diodes go beside the violating gate, a resized spare flop goes back to the recipe's master with
   a buffer on its scan link, and the ECO stage repeats its round, buffering transition, capacitance and
   antenna violations on extracted wires, until a round finds nothing.
-- `make signoff`'s own checks on this layout: every one passes (hand-off views and integration trial,
-  flat timing +0.184 ns setup and +0.027 ns hold, merger equivalence, scan shift through every chain, the
-  four-state reset check, the echo latency proof, TM2 spacing, the spare checks of both levels, wire
-  pieces, floorplans, rule reports and every bad case) except the boundary check, which failed in that run
-  on one pin, `u_bus1/up_valid` (hold at the fast corner, views +0.138 ns above flat). The check read the
-  timer's slack property at the view's output pin (0.394 ns) where the one path through it has 0.260 ns,
-  against 0.255 ns flat; it now searches an output's paths at both levels (4ec0268), and run again on
-  the same build it passes, the views at most 0.014 ns above flat on any boundary pin, with its bad case
-  still failing.
 - Release 1.3 is deferred. Its spare cells stay in the base flow at both levels, but its metal revision
   (eco/) was made on the base of f48d6d9 and is outside `make signoff` and CI; at 0245fce `make signoff`
-  runs it (see Building and testing). signoff/pending lists what is known to fail: only the metal
-  revision's rows and the deferred release.
+  runs it (see Building and testing). signoff/pending lists what is known to fail: the partition's
+  tool row, the top's levels row that follows it, the metal revision's rows and the deferred release.
 
 Both levels are **signed off by the sign-off command** in release 1.2: `signoff run` gives SIGNOFF PASS on
 `dsi_bus` (29 checks) and on `upa_core` (30 checks, the partition's verdict included). The top is now
@@ -69,32 +81,31 @@ edge).
 
 Release 1.2 is commit bbdc864. `make signoff NUM_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record` ran once,
 from start to end, in a clean checkout of that commit with an empty build folder. The figures below come
-from the build of main described under Status (flow at 4002e77, sign-off at f0dac4b) unless the row
-names another. Release 1.2's record is in [runs/release-1.2.rst](runs/release-1.2.rst)
+from the build of 56fcb8d described under Status unless the row names another. Release 1.2's record is in [runs/release-1.2.rst](runs/release-1.2.rst)
 (earlier releases in runs/release-1.1.rst and runs/release-1.0.rst), and the run records in
 [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.289 ns, hold +0.070 ns, both modes (release 1.2: +0.118 ns, the reset's recovery, and +0.065 ns) | `signoff run` on `dsi_bus` |
-| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.184 ns (the host FIFO memory's `A_MEN`), hold +0.050 ns, both modes (release 1.2: +0.567 ns and +0.049 ns) | `signoff run` on `upa_core` |
+| Clock, partition | 115 MHz, slow and fast corners, 5% OCV | setup +0.472 ns, hold +0.097 ns, both modes (layout of 4002e77: +0.289 ns and +0.070 ns; release 1.2: +0.118 ns and +0.065 ns) | `signoff run` on `dsi_bus` |
+| Clock, top | 115 MHz, slow and fast corners, 5% OCV | setup +0.454 ns, hold +0.042 ns, both modes (layout of 4002e77: +0.184 ns and +0.050 ns; release 1.2: +0.567 ns and +0.049 ns) | `signoff run` on `upa_core` |
 | Transceiver ports | 3.1 ns in and out | met (port items pass); partition side 3.3 ns met | `signoff run` (slack, sdc) |
 | Sync and interrupt ports | 3.9 ns | met | `signoff run` (slack, sdc) |
 | SPI ports | 45 ns against `spi_sck` | met | `signoff run` (slack, sdc) |
-| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.184 ns, hold +0.027 ns (fast corner, both modes), both sides of each net across a partition's edge read as one network; met. Partition views at most 0.014 ns above it on every register-to-register boundary pin (tolerance 0.030 ns); met on the second run of the check, at 4ec0268 (see Status) | `make check-flat-timing check-boundary-paths` |
-| Data transition | at most 1.5 ns on every net, every mode | set in every SDC of both levels and met (19 of 19 electrical items at each level); the top's worst 1.420 ns (`_13330_/A`); the top's ECO stage put in one slew buffer | `signoff run` (electrical) |
+| Flat timing across the hierarchy | setup and hold met, both modes, slow and fast | setup +0.454 ns, hold +0.037 ns (fast corner, both modes), both sides of each net across a partition's edge read as one network; met. Partition views at most 0.022 ns above it on every register-to-register boundary pin (tolerance 0.030 ns); met | `make check-flat-timing check-boundary-paths` |
+| Data transition | at most 1.5 ns on every net, every mode | set in every SDC of both levels and met (19 of 19 electrical items at each level); worst 1.188 ns in the partition (`fanout5511/A`) and 1.304 ns at the top (`_13126_/C`) | `signoff run` (electrical) |
 | Echo path | at most 13 cycles | 8 to 11 cycles; proved by k-induction | `make check-latency` |
 | Run update | one cycle per sample | one-cycle loop on each sensor's state, by design; bench `test=latency` | doc/plan.rst |
 | Throughput | 8 cycles per sample | 8.000 on every bus | `bench_cycles_per_sample` |
 | Slicer tolerance | 2% chip-time error, runs of 12 equal chips | reset filter, runs of 10 to 12: no frame lost at 2% fast or slow at any `CHIP_SAMPLES` from 4 to 31; 120 frames per run length and side at 4 to 8 (harness of f0dac4b), 20 at 9 to 31 (harness of 7cb74b9) | bench `test=slicer`, `test=slicer_drift` (`+drift_first=9 +drift_last=31 +drift_frames=20 +watchdog=20000000` for the sweep) |
-| Static IR drop | 1.5% per level (3% per rail) | partition 0.074%, top 0.204% | `signoff run` (ir) |
+| Static IR drop | 1.5% per level (3% per rail) | partition 0.055%, top 0.202% | `signoff run` (ir) |
 | Partition size | about 16,000 cells | 16,897 logic cells, 18,309 synthesized (release 1.2: 16,436 and 17,768; the spare cells and the repairs add the rest) | `signoff run` on `dsi_bus` |
-| Whole design | about 77,000 placed cells | 79,493 by sign-off's count, buffers and ties aside (11,905 at the top and 16,897 in each partition); 121,038 placed instances with the clock trees, buffers, diodes and spares (21,454 at the top, 24,896 in each partition) | `signoff run` (size, placed cells) at both levels |
+| Whole design | about 77,000 placed cells | 79,493 by sign-off's count, buffers and ties aside (11,905 at the top and 16,897 in each partition); 121,038 placed instances with the clock trees, buffers, diodes and spares (21,454 at the top, 24,896 in each partition) | `signoff run` (size) at both levels; placed instances in the build of 4002e77, before the block diodes (431 more in each partition and 1,102 more at the top in the build of 56fcb8d) |
 | Partition outline | 56% utilization at RTL freeze, locked | 940.80 by 934.08 um (878,782 um2), goal passes | `signoff run` on `dsi_bus` (goals) |
 | Top outline | 3847.20 by at most 1249.92 um; locked ceiling 5,383,926 um2 | 3847.20 by 1249.92 um (4,808,692 um2); band 40.5% used placed, 47.6% routed (release 1.1: 24.0% and 28.1%); 1233.12 um routed as a trial, but the slot table's `A_DOUT[31]` drives 65.98 fF against 64 fF there | runs/top-floorplan.rst, `scripts/band_utilization.tcl` |
-| Manufacturability rules | rule report clean | clean at both levels: clock trunks (53 um of trunk wire below Metal4 in the partition, 19 um at the top, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
+| Manufacturability rules | rule report clean | clean at both levels: clock trunks (14 um of trunk wire below Metal4 in the partition, 19 um at the top, all pin access), reserved tracks and padding | `make rules-dsi_bus rules-upa_core` |
 | DRC and LVS | no marker | clean at both levels | `signoff run` |
-| Antennas | no violation | none at either level | `signoff run` (antenna) |
+| Antennas | no violation | none at either level by sign-off, which reads partitions and memories through their LEF. In the GDS, by the strict deck: none at the top; in the partition alone two hold buffers on input ports at 201.1 and 200.6 against 200, standing (up to 220 stands); not met in full at the partition's own level | `signoff run` (antenna), `make check-antennas-dsi_bus check-antennas-upa_core` |
 | Coverage | 90% lines and branches | partition 100% / 98.9%; top 99.7% / 98.4%; in CI | `signoff run` (coverage) |
 | Spare cells (release 1.3) | every register within 150 um of a cluster, about 3% of cells | partition 60 clusters, 1,560 cells (30,700 um2); top 65 clusters, 1,690 cells (33,258 um2); not met: the 3% share (see weaknesses) | flow's spare report and `make check-spares-<level>` |
 | Base rebuilt exactly (release 1.3) | the manifest of the base layers | two clean builds of f48d6d9 identical (55,726 and 65,646 instances, DEF and GDS geometry); met for that flow. The clean run of 2805f62 differed at the top (999 instances) | `make check-manifest`, runs/spare-cells.rst |
@@ -157,8 +168,9 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   a network in two parts, though LVS joined every pin; the same shapes written in another order
   extracted as one network, so the split follows the order of the wire records (runs/spare-cells.rst,
   section Split tie nets: the extraction, not the layout). In the build of 4002e77 the parasitics check
-  passes at both levels; `make check-wire-pieces-<level>` (geometric connectivity of the nets that the
-  parasitics check names) still runs, and named none.
+  passed at both levels; in the build of 9ced575 it split three tie nets at the top, and in the build of
+  56fcb8d one in the partition (`spare_4_low`), a pending 'tool:' row. `make check-wire-pieces-<level>`
+  (geometric connectivity of the nets that the parasitics check names) stands in and passes.
 - The metal revision's layout script repeats the base's final stage for streaming and timing rather than
   sharing it, since changing the base's final script would change the base.
 - At `CHIP_SAMPLES` 4 the slicer meets the 2% chip-time tolerance only because an edge of three changing
@@ -188,7 +200,16 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   outside the proof (Event merger source select, section Equivalence with the frozen merger).
 - Long nets cannot be held to Metal4 and Metal5 in this OpenROAD (no per-net layer range); antennas are met
   by diodes and jumpers alone. The partition's abstract has no partial metal areas.
-- The top's GDS was not read with a stricter antenna deck than sign-off's.
+- Sign-off's antenna check reads partitions and memories through their LEF, which counts a driver's
+  diffusion whatever layer joins it; the project's strict check of the GDS stands beside it. In the
+  build of 56fcb8d the partition's GDS alone keeps two gates over the ratio of 200 (201.1 and 200.6, hold
+  buffers on input ports, where the top's driver is not in that GDS); the top's GDS has none. The
+  hand-off LEF's antenna figures of the top's outputs have the same blind spot for the chip
+  (doc/integration.rst).
+- A block diode's target is the cell input or the point outside the block's halo, and its reach is 40
+  um; global route left 2 targets in the partition and 11 at the top beyond reach, and the routed repair
+  placed them (none left in the final databases of 56fcb8d). Each diode put in after placement can
+  displace logic cells (40 and 48 at global route in that build).
 - The top's port budgets are timed in its flow with the setup budgets widened by the gap between the
   flat and the sign-off reference at its largest corner, so setup at the fast corner is about 0.2 ns
   pessimistic there. The reference pins are picked on the extracted wires in the repair, ECO and final
