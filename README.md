@@ -38,10 +38,13 @@ of 4002e77 with sign-off at f0dac4b, is the last one with SIGNOFF PASS at both l
 timing (+0.454 ns setup, +0.037 ns hold), boundary paths (views at most 0.022 ns above flat), merger
 equivalence, scan shift through every chain, the four-state reset check, the echo latency proof, TM2
 spacing, the spare checks, wire pieces at both levels, floorplans, rule reports, strict antennas and
-every bad case. One bad case, `scan_shift_cut_enable`, passed in that run instead of failing: its victim
-flop's scan predecessor is also its data source in this stitch, so the flop shifts alike with its
-enable low. The case now takes the first flop from the same place whose scan and data inputs differ,
-and fails as it should; the other bad cases were run again after it and fail as they should.
+every bad case, with two bad cases mended after that run. `scan_shift_cut_enable` passed instead of
+failing: its victim flop's scan predecessor is also its data source in this stitch, so the flop shifts
+alike with its enable low; the case now takes the first flop from the same place whose scan and data
+inputs differ. `x_check_slicer_no_reset` stopped because its patch no longer applied to the repaired
+slicer (a failure, but not the one it expects); the patch now removes the same reset line of the
+current source. Both fail as they should on the same build, and every other bad case was run again
+there and fails as it should.
 
 The released product is still release 1.2 (bbdc864), described below; no release was made from main,
 and `signoff run --release` was not run on it. What stands on main (runs/partition-repairs.rst):
