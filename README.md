@@ -139,8 +139,10 @@ These were found by reasoning, probes or the runs, and are not covered by a fail
   line of the last copy that it reports, so both harness clocks run for the first 16 cycles of every run;
   without that, a harness copy whose clock never ran hid the period of the others and the power check
   failed. The bench's runs took 65 to 78 s in all in the sign-off and CI runs of f0dac4b, against the 40 s
-  that sign-off notes, which makes gatesim and mutants slower (a CI run at 6 cores beside a layout run
-  took 49 minutes).
+  that sign-off notes, and 93 s in the partition's sign-off of 56fcb8d, which makes gatesim and mutants
+  slower: `make ci` took 37 minutes at 12 cores in a clean clone of a43d81c on this machine with nothing
+  else running, against about 20 minutes aimed at (a CI run at 6 cores beside a layout run took 49
+  minutes).
 - The scan chains are stitched row by row, so a chain's link from the end of one row to the next can be
   long: at the top, spare flop `spare_33_flop0` feeds `spare_21_flop0` 1.1 mm away, past a memory. Spare
   flops can't be dont_touch (the tree builder connects their clocks), so a repair resized that one; the
